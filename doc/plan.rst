@@ -1,0 +1,385 @@
+Tubelet embedding engine: specification
+=======================================
+
+The tubelet embedding engine turns a 16-line stripe of two video frames into 14
+embedded tokens of 192 channels, one token for each 2 x 16 x 16 RGB tubelet. It
+is one flat hard macro in ASAP7, clocked at 1066.7 MHz (937.5 ps), with six
+line-bank SRAMs at the west end, a 16 x N weight-stationary INT8 array in the
+middle, and two drain SRAMs at the east end. Pixels enter on the west edge and
+tokens leave on the east edge, so data moves west to east along the long axis
+of a 5:1 outline. The ports, stream framing and registers are in
+:doc:`interface`. The reference model in ``model/`` computes every result
+bit-exactly, and this document says what it computes.
+
+N, the number of output columns, is a parameter of the RTL from 3 to 6. This
+build uses N = 4. P = ceil(192 / N) passes make a patch row (48 at N = 4), and
+W = ceil(14 N / 8) words hold one pass of results (7).
+
+Schedule
+--------
+
+A patch row is processed in three phases.
+
+Stripe load
+   The pixel stream writes 16 lines of frame 0 and then 16 lines of frame 1,
+   42 words a line, at one word per cycle. Word ``j`` of line ``l`` of frame
+   ``f`` has the stripe index ``w = 42 l + j`` and goes to line bank
+   ``3 f + (w mod 3)`` at address ``w div 3``. A frame uses addresses 0 to 223 of
+   its three banks. The load takes 1,344 cycles.
+
+Passes
+   Each pass computes N embedding channels for all 14 tokens. It runs 96 weight
+   tiles, one for each (frame, line, colour channel), in that order. A tile is
+   held for 14 cycles, one for each token. In the cycle for token ``p`` the line
+   banks read the words ``42 l + 3 p`` to ``42 l + 3 p + 2`` of line ``l``. Since
+   42 and ``3 p`` are multiples of 3, the three words sit at the same address
+   ``14 l + p`` in the three banks of the frame, so the 48-byte span reads in one
+   cycle with no conflict. The gather takes every third byte of the span from
+   byte ``c`` (the colour channel), which gives the 16 pixels of that channel,
+   and converts each to INT8 by inverting its top bit. This 16-byte vector goes
+   to all N columns. Each column multiplies it by its 16 weights, sums the 16
+   products and adds the sum into the INT32 accumulator of token ``p``. A pass
+   takes 96 x 14 = 1,344 cycles.
+
+Drain and normalization
+   When the last tile of a pass ends, each accumulator is shifted right by
+   SHIFT, rounded half to even, saturated to INT16, added to its positional
+   term with saturation, and written to the drain SRAMs. The per-token sum and
+   sum of squares are updated at the same time. After the last pass a
+   normalization pass reads every token back, normalizes it with the layer-norm
+   scale and bias, and sends INT8 channels on the token stream.
+
+The line banks are free from the cycle after the last read of a row's last
+pass, so the next stripe load overlaps the last drain and the normalization
+pass. A row then takes 1,344 + 48 x 1,344 = 65,856 cycles plus a few cycles of
+hand-over between the load and the first tile, against the specification's
+66,000. That leaves about 140 cycles per row, so a tile change and a pass change
+must cost no cycle (a lost cycle per tile costs 4,608 per row). The array does
+16 N = 64 products per cycle.
+
+Where N does not divide 192 (N = 5), the last pass has ``192 - N (P - 1)`` live
+columns. The other columns get zero weights, and their results are written as
+zero and are left out of the statistics and the output.
+
+Pipeline
+--------
+
+Bank read to array input is four cycles, within the architecture's limit of
+six. Cycle numbers count from the cycle in which the read address is presented
+to the banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Stage
+   * - 0
+     - Read address and chip enable from the sequencer's registers into the three
+       banks of the frame.
+   * - 1
+     - SRAM output (about 230 ps after the clock, typical view) through frame
+       select and channel pick into the unfold register ``unfold_q``.
+   * - 2
+     - Unfold register to the broadcast register ``bcast_q`` at the west edge of
+       the array.
+   * - 3
+     - Broadcast register to the activation operand registers ``act_q`` of all N
+       columns, about 170 um at N = 4.
+   * - 4
+     - Operand and active weight registers through the multipliers into the
+       product registers ``prod_q``.
+   * - 5
+     - Product registers through the adder tree into the column sum ``sum_q``.
+   * - 6
+     - Column sum plus ring head into the ring tail (``ring_q``).
+
+A valid bit, a first-tile bit and a drain bit travel with each cycle. The swap
+strobe of a tile is issued with its first read and delayed three cycles, so the
+active weights take the shadow values at the end of cycle 3, the same clock edge
+at which the first activation of the tile enters ``act_q``. The strobe is
+registered once per column, next to the column, and drives the enables of the
+column's clock gates (one per group of four array rows), not 512 flip-flop
+enables.
+
+Tile start
+~~~~~~~~~~
+
+The sequencer starts a tile (issues its first read) in a cycle where all of
+these hold:
+
+* the previous tile has issued its 14 reads,
+* every column's shadow-full flag is set,
+* for pass 0, the stripe is loaded and the previous row's drain-only cycles have
+  been issued,
+* for pass 1, the previous row's normalization pass has finished with the drain
+  SRAMs.
+
+Tiles of a pass whose weights are ready follow each other with no idle cycle,
+and so do passes. A shadow-full flag is set when the column's word moves from
+the parameter buffer into its shadow register, and cleared by the column's swap
+strobe. A word can move into a free shadow register in the cycle after it
+enters the buffer, so the latency from an accepted last word to the tile's first
+read is at most 4 cycles (:doc:`interface`, "Supply rate").
+
+Accumulator ring
+~~~~~~~~~~~~~~~~
+
+Each column keeps the 14 accumulators of a pass in a ring that rotates by one
+entry on every valid or drain cycle, and only then. The entry of token ``p`` is
+at the head in the cycle in which token ``p``'s column sum arrives, so no 14-way
+multiplexer is needed. In the first tile of a pass the head is loaded with the
+new sum instead of adding it, and the old head goes to the drain if the ring
+holds an undrained pass. A flag marks that state. Reset and each drain clear it,
+and the end of a pass sets it. The first drain of a row is therefore in the
+first tile of pass 1, never of pass 0. After the last pass the sequencer issues
+14 drain-only cycles, which rotate the ring without a new sum. A row drains
+exactly P times. The largest column sum over a pass is 1,536 x 128 x 128, about
+2^24.6, so INT32 cannot overflow.
+
+Parameter path
+~~~~~~~~~~~~~~
+
+One weight word carries the 16 weights of one column, so a tile is N words. Each
+column has a buffer register, a shadow register and the active weight registers.
+A word for column ``k`` enters the buffer of column ``k`` when it is empty, and
+moves on to the shadow register when that is empty. The shadow values must stay
+until the swap at the end of cycle 3 of the tile, so the next tile's words can
+only reach the shadow registers after it. The buffer lets the stream deliver
+those words early, so the source can run two tiles ahead.
+
+Positional and norm words go to the drain. The parameter input parses the
+stream as :doc:`interface` describes, and holds ``prm_tready`` low while a
+positional or norm word waits for the drain SRAMs.
+
+Memories
+--------
+
+All eight SRAMs are the kit's ``fakeram_256x128`` (16.72 x 84.0 um, one port,
+read data on the clock edge after the address, all pins on one 84 um edge on
+M4). Its Liberty view is typical only, so timing applies a 10% derate to it, and
+every SRAM timing or power figure is an estimate. Its read data is undefined
+after a cycle without chip enable, so the gather captures it only in the cycle
+after a read. The wrapper ``tpe_sram`` hides the macro.
+
+Line banks
+~~~~~~~~~~
+
+Six banks, three per frame, hold the stripe with the map given under
+"Schedule". Bank ``3 f + m`` holds words with ``w mod 3 = m`` of frame ``f``.
+During a pass only the frame of the current tile reads, and during a load only
+one bank writes in a cycle.
+
+Drain SRAMs
+~~~~~~~~~~~
+
+The SRAMs have no write mask, so every word is written once and whole. A pass's
+14 N results are packed into W words. Value ``v = N p + k`` (token ``p``,
+column ``k``) is lane ``v mod 8`` of word ``v div 8``, an INT16 in bits
+``16 (v mod 8) + 15`` to ``16 (v mod 8)``. Lanes past ``14 N - 1`` are zero. A
+carry register in the drain holds the values that do not fill a word until the
+next token's values arrive. Positional words use the same packing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Words
+     - SRAM
+     - Contents
+   * - 0 to ``W ceil(P/2) - 1``
+     - ``p mod 2``
+     - Results of pass ``p`` at word ``W (p div 2) + i``
+   * - 192 to 223
+     - ``1 - p mod 2``
+     - Positional words of pass ``p``, area ``g mod 2`` at word ``192 + 16 (g mod 2) + i``
+   * - 224 to 247
+     - 0
+     - Layer-norm scale, word ``224 + i`` holds channels ``8 i`` to ``8 i + 7``
+   * - 224 to 247
+     - 1
+     - Layer-norm bias, same layout
+
+Here ``p`` is the pass within the row and ``g`` counts passes since the core
+reset. The results fit in 192 words for every N from 3 to 6 (192, 168, 180
+and 176 words). At N = 4 each SRAM holds 168 result words, 14 staging words and
+24 norm words, 206 of 256.
+
+The staging areas solve two hazards. The positional words of pass ``p + 1``
+arrive while pass ``p`` runs, before pass ``p`` has drained, so they need an area
+of their own (``g`` alternates). Positional words sit in the SRAM that does not
+take the same pass's results, so a drain reads one SRAM and writes the other.
+For N = 4 a drain window writes 7 words into one SRAM and reads 7 from the
+other within 14 cycles.
+
+The normalization pass reads, for each output word of token ``p`` (eight
+channels), the results of the passes that hold those channels and one scale and
+one bias word. At N = 4 that is one result word from each SRAM and then the
+scale word from SRAM 0 and the bias word from SRAM 1, four reads in two cycles.
+The normalization pass therefore takes 14 x 24 x 2 = 672 cycles, well inside the
+next stripe load.
+
+Arithmetic
+----------
+
+``rhe(a, k)`` is ``a / 2^k`` rounded to the nearest integer, ties to even:
+with ``q = floor(a / 2^k)`` and ``r = a - q 2^k``, the result is ``q + 1`` if
+``r > 2^(k-1)``, or if ``r = 2^(k-1)`` and ``q`` is odd, and ``q`` otherwise.
+``rhe(a, 0) = a``. ``sat16`` and ``sat8`` clamp to the signed 16-bit and 8-bit
+ranges.
+
+Embedding
+   With ``x[f][l][i][c]`` the pixel byte of pixel ``i`` of line ``l`` of frame
+   ``f``, colour ``c``, and ``w[o][f][l][c][i]`` the INT8 weight, the
+   accumulator of token ``p`` and output channel ``o`` is
+   ``a = sum over f, l, c, i of w[o][f][l][c][i] (x[f][l][16 p + i][c] - 128)``.
+
+Drain
+   ``y = sat16(rhe(a, SHIFT))`` and ``z = sat16(y + pos)``, with ``pos`` the
+   INT16 positional term of token ``p`` and channel ``o``. ``z`` is stored.
+
+Statistics
+   For each token, ``S1 = sum of z`` and ``S2 = sum of z^2`` over the 192
+   channels. S1 fits 24 signed bits and S2 38 unsigned bits.
+
+Normalization
+   For each token, ``D = 192 S2 - S1^2 + EPS`` (at most 47 bits, never
+   negative). A zero ``D`` is taken as 1. With ``e`` the position of the
+   leading one of ``D``, ``j = floor(e / 2)``. The mantissa ``t`` is ``D``
+   shifted right by ``2 j - 6``, or left by ``6 - 2 j`` when that is negative,
+   so ``64 <= t <= 255``. ``R = RSQRT[t]`` is the integer nearest to
+   ``2^18 / sqrt(t)`` (no ties occur). Then ``R 2^-(15 + j)`` is the reciprocal
+   square root of ``D``. For each channel, with scale ``gamma`` and bias
+   ``beta`` (INT16, 8 fraction bits),
+
+   * ``c = 192 z - S1`` (25 bits signed),
+   * ``u = rhe(c R, j + 3)``, the standardized value with 12 fraction bits
+     (17 bits signed),
+   * ``out = sat8(rhe(u gamma + beta 2^12, 20))``.
+
+   The table ``RSQRT`` is generated by the model and held as a constant table
+   in the RTL.
+
+The numbers fit as stated because ``|z - mean| / sigma`` is at most
+``sqrt(191)``, so ``|u|`` stays below 2^16.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 36 40
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - ``clk``
+     - ``clk``
+     - 0.9375 ns (functional), 10 ns (scan shift)
+     - Everything except the APB registers
+   * - ``pclk``
+     - ``pclk``
+     - 10 ns
+     - APB slave and configuration registers
+
+The two clocks are asynchronous. Configuration crosses from ``pclk`` to
+``clk`` in a four-phase request and acknowledge handshake through two-flop
+synchronizers, with the data held stable from the request until the acknowledge
+returns, so the crossing is qualified. Status returns the same way, in a
+handshake that the APB side restarts as soon as the previous one ends. Every
+crossing has a maximum delay of one ``clk`` period and no hold check.
+
+Each domain has its own active-low reset. ASAP7 has no scan flip-flop with an
+asynchronous reset, so every register resets synchronously from a two-flop reset
+synchronizer of its own domain. Each domain also synchronizes the other's reset,
+and both ends of both handshakes are held in reset while either domain is. The
+minimum reset length and the effect of each reset are in :doc:`interface`.
+
+There are two modes, ``func`` and ``shift``. In ``shift`` both clocks run at
+10 ns, ``scan_en`` and ``scan_mode`` are 1, and only the scan paths are timed.
+Every register is on a scan chain. The core domain has 8 chains and the APB
+domain 1, stitched by placement, with no chain crossing a domain and none
+ending on a synchronizer's first stage. The kit's scan flip-flops have only an
+inverting output, so the chains invert. The test enable of every clock gate is
+``scan_en``, and ``scan_mode`` makes each synchronized reset follow its reset
+pin directly.
+
+Floorplan
+---------
+
+The outline is five times as wide as it is tall. It is set from a 53%
+utilization of the cells after scan insertion, the taps and the macros over the
+core. With ``A`` the cell and tap area and H the core height,
+``5 H^2 x 0.53 = A + 11,236 um2`` (eight SRAMs of 1,404.5 um2). An upright SRAM
+(84 um tall) needs at least 312 rows of 0.27 um (84.24 um), which holds only for
+``A`` of 7,570 um2 or more. The floorplan script computes H from ``A``, rounds
+the rows down, and chooses the arrangement.
+
+With 312 rows or more, the SRAMs stand upright in one band. The line banks form
+three facing pairs at the west end, frame 0 bank ``m`` mirrored with its pins
+east and frame 1 bank ``m`` with its pins west, around a channel that holds the
+frame select for bank ``m``. The drain SRAMs stand at the east end with their
+pins west. With fewer rows every SRAM is turned R90 (84.0 x 16.72 um, pins on a
+long edge) and three stand in a slot 84 um wide, each with a channel of at least
+7 um on its pin edge. Frame 0's banks take the westernmost slot, frame 1's the
+next, and the drain SRAMs a slot at the east end. The script stops with an error
+if the chosen arrangement does not fit.
+
+From west to east the regions are the west port strip, the line banks, the
+gather (``unfold_q`` byte ``r`` at the height of array row ``r``), the array
+(N column blocks side by side, array row ``r`` a horizontal band at the same
+height in every block, with the sequencer, parameter input and APB logic along
+its south edge), the drain and normalization, the drain SRAMs and the east port
+strip. Each logic region is sized from its cells at one common density.
+
+The parameter, APB, clock, reset and test pins sit on the south edge in the
+middle third, under the array, so weight words drop straight into the column
+blocks. The pin order of each bus follows the bit order of the register column
+or SRAM pins that it feeds. The slice script places ``act_q``,
+``wgt_shadow_q``, ``wgt_active_q``, ``prod_q``, ``ring_q`` and ``unfold_q`` as
+fixed bit slices, one column of cells per operator and one row per bit, in the
+manner of the data-path organization of the Alliance tutorial, Part 2, section
+8. Every slice register must end within 2 um of its slot in the routed database.
+
+The power grid uses M1 and M2 rails, M5 and M6 straps (M5 straps over each SRAM
+reach its M4 supply pins), and M8 and M9 straps, with the block's supply pins
+on M9. Signals route on M2 to M7. The static drop limit is 3% per rail, with
+each SRAM counted at 2.0 mW. The clock enters at the south middle and runs east
+and west along a trunk, so both ends of the block see a balanced tree. The SRAM
+clock pins hang on the register tree.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Unit
+     - Cells at N = 4, estimate
+   * - Array multipliers (64)
+     - 16,000 to 20,000
+   * - Adder trees and accumulators
+     - 8,000
+   * - Array registers (about 4,600 flip-flops)
+     - 4,600
+   * - Gather, line banks, sequencer, parameter input
+     - 3,000
+   * - Drain lanes and statistics
+     - 5,000
+   * - Normalization
+     - 6,000
+   * - APB, crossings, clock gates
+     - 1,500
+
+Clock tree, hold and repair buffers bring the estimate to about 50,000 placed
+cells. Each extra column adds about 8,500. N is set from the first synthesis to
+come nearest 50,000 placed cells (see ``runs/``).
+
+The timing budget is the period less 28 ps of setup uncertainty, with a 5%
+derate on cells and nets at SS (0.63 V, 100 C) and 10% on the SRAMs. LVT is the
+default, for flip-flops and the clock tree too, and SLVT is allowed on up to 32%
+of cells. Long paths are fixed in the RTL until placed timing at SS, with scan
+flip-flops, clock gates, OCV and uncertainty, is within 5% of the period
+(-47 ps).
