@@ -313,24 +313,29 @@ utilization of the cells after scan insertion, the taps and the macros over the
 core. With ``A`` the cell and tap area and H the core height,
 ``5 H^2 x 0.53 = A + 11,236 um2`` (eight SRAMs of 1,404.5 um2). An upright SRAM
 (84 um tall) needs at least 312 rows of 0.27 um (84.24 um), which holds only for
-``A`` of 7,570 um2 or more. The floorplan script computes H from ``A``, rounds
-the rows down, and chooses the arrangement.
+``A`` of 7,570 um2 or more. The floorplan script computes H from ``A`` and
+rounds the rows down. At the first synthesis (N = 4) ``A`` is 7,597 um2, which
+gives exactly 312 rows, a core of 421.2 x 84.24 um and 53.1% utilization.
 
-With 312 rows or more, the SRAMs stand upright in one band. The line banks form
-three facing pairs at the west end, frame 0 bank ``m`` mirrored with its pins
-east and frame 1 bank ``m`` with its pins west, around a channel that holds the
-frame select for bank ``m``. The drain SRAMs stand at the east end with their
-pins west. With fewer rows every SRAM is turned R90 (84.0 x 16.72 um, pins on a
-long edge) and three stand in a slot 84 um wide, each with a channel of at least
-7 um on its pin edge. Frame 0's banks take the westernmost slot, frame 1's the
-next, and the drain SRAMs a slot at the east end. The script stops with an error
-if the chosen arrangement does not fit.
+The SRAMs stand upright in one band. The line banks form three facing pairs at
+the west end, frame 0 bank ``m`` mirrored with its pins east and frame 1 bank
+``m`` with its pins west, around a channel that holds the frame select for bank
+``m``. The drain SRAMs stand at the east end with their pins west.
+
+The plan also allowed every SRAM turned R90, three to a slot, for a design
+whose ``A`` gives fewer than 312 rows. That arrangement was tried and fails.
+The pins of a turned SRAM lie on a horizontal edge inside its M1 to M4
+obstruction, and the router found no access point on any of them, even with the
+macros aligned to the M4 and M5 tracks (``runs/``, floorplan record). The
+script therefore keeps the upright band, and where 53% gives fewer than 312
+rows it raises the rows to 312. Near this design's size that lowers the
+starting utilization by less than a point.
 
 From west to east the regions are the west port strip, the line banks, the
 gather (``unfold_q`` byte ``r`` at the height of array row ``r``), the array
 (N column blocks side by side, array row ``r`` a horizontal band at the same
-height in every block, with the sequencer, parameter input and APB logic along
-its south edge), the drain and normalization, the drain SRAMs and the east port
+height in every block; the sequencer lands at its north edge, next to the SRAM
+address pins, and the parameter input and APB logic along its south edge), the drain and normalization, the drain SRAMs and the east port
 strip. Each logic region is sized from its cells at one common density.
 
 The parameter, APB, clock, reset and test pins sit on the south edge in the

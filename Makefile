@@ -1,0 +1,84 @@
+# tpe hard macro: synthesis, layout through detailed placement, equivalence.
+# Each stage waits on a content stamp (flow/stamp.py), not on file dates.
+
+DESIGN  := tpe
+THREADS ?= 4
+PYTHON  ?= python3
+
+BUILD_DIR := build/$(DESIGN)
+LOG_DIR   := $(BUILD_DIR)/logs
+STAMP_DIR := $(BUILD_DIR)/stamps
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+# RTL in the order of design.json where it exists. Kit models stay out:
+# synthesis takes the SRAM and the clock gate from Liberty.
+ifneq ($(wildcard design.json),)
+RTL_FILES ?= $(filter rtl/%,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+else
+RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+
+FUNC_SDC  := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/tpe_common.sdc
+
+.PHONY: all synth place equivalence ci-flow clean FORCE
+all: ci-flow
+
+include tools/tools.mk
+include flow/synth.mk
+include flow/pnr.mk
+
+# Layout stages, named by flow/pnr.mk where it sets them
+GLOBAL_PLACE_DB ?= $(BUILD_DIR)/3_2_place_gp.odb
+DETAIL_PLACE_DB ?= $(BUILD_DIR)/3_4_place_dp.odb
+
+# The last netlist of the flow is the one proved against the RTL
+PLACED_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_NETLIST  ?= $(PLACED_NETLIST)
+EQUIV_BUDGET_S ?= 3600
+EQUIV_DIR      := $(shell readlink -m $(BUILD_DIR))/equivalence
+
+synth: $(SYNTH_NETLIST)
+
+# Constraints, macros and supplies are checked once global placement is done
+PNR_SETTINGS ?= flow/settings.tcl
+PLACE_CHECK  := $(BUILD_DIR)/reports/place_gp_check.rpt
+CHECK_ENV    := CHECK_DB=$(GLOBAL_PLACE_DB) CHECK_REPORT=$(PLACE_CHECK).tmp \
+	FUNC_SDC=$(FUNC_SDC) PNR_SETTINGS=$(PNR_SETTINGS)
+
+$(STAMP_DIR)/place_check.stamp: FORCE | $(GLOBAL_PLACE_DB)
+	@$(PYTHON) flow/stamp.py $@ --files $(GLOBAL_PLACE_DB) $(SDC_FILES) flow/check_placed.tcl \
+		$(PNR_SETTINGS) --settings "TOOL=$(LAYOUT_TOOL_VERSION)"
+
+$(PLACE_CHECK): $(STAMP_DIR)/place_check.stamp
+	rm -f $@
+	$(call run_layout,flow/check_placed.tcl,$(LOG_DIR)/place_gp_check.log,$(CHECK_ENV)) || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+place: $(PLACE_CHECK) $(DETAIL_PLACE_DB) place-pictures check-floorplan
+
+# Equivalence passes only on exit 0 of the checker. tools.mk names the
+# target after the checker too.
+EQUIV_SETTINGS := "EQUIV_LIBS=$(EQUIV_LIBS)" "BUDGET=$(EQUIV_BUDGET_S)" "TOOL=$(EQUIV_TOOL_VERSION)"
+
+$(STAMP_DIR)/equivalence.stamp: FORCE | $(EQUIV_NETLIST)
+	@$(PYTHON) flow/stamp.py $@ --files $(EQUIV_NETLIST) $(RTL_FILES) $(EQUIV_TOOL_FILES) \
+		flow/drop_ports.py --settings $(EQUIV_SETTINGS)
+
+$(BUILD_DIR)/equivalence.passed: $(STAMP_DIR)/equivalence.stamp
+	rm -f $@
+	$(call run_equivalence,$(EQUIV_NETLIST),$(EQUIV_DIR),$(SYNTH_HINTS))
+	touch $@
+
+equivalence: $(BUILD_DIR)/equivalence.passed
+
+ci-flow: synth place equivalence
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+FORCE:

@@ -1,0 +1,119 @@
+Design review
+=============
+
+The plan was reviewed against the requirements alone, by reading and
+arithmetic, before any design work. A second review of the plan followed
+(R2 below). Each finding has a failing case, its severity, the fix or the
+reason for none, and the test or run that covers it. Bench runs are named by
+their plusargs (see ``tests/README.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - N = 4. Pass k drains in the first tile of pass k + 1, but pass k + 1's
+       positional words arrive about 20 cycles before that drain reads the
+       single staging area, so every pass adds the next pass's terms. Holding
+       ``prm_tready`` instead blocks tile 0's weights, and the engine deadlocks.
+     - High
+     - Positional words of pass ``p`` follow the last weight word of pass
+       ``p - 1`` and go to one of two staging areas, chosen by the pass count
+       since reset, in the SRAM that does not take that pass's results.
+     - ``test=workload`` (a distinct positional term for every token and
+       channel, bit-exact), ``test=stalls``
+   * - DR-2
+     - The drain ran in the first tile of every pass and once more after the
+       last, so a row drained P + 1 times, and after reset the ring's unknown
+       contents were drained into row 0.
+     - High
+     - A flag marks a ring that holds an undrained pass. The first drain of a
+       row is in pass 1, and 14 drain-only cycles follow the last pass. The
+       ring rotates on valid or drain cycles.
+     - ``test=workload`` (consecutive rows with different data, bit-exact).
+       The four-state check after reset runs on the final netlist.
+   * - DR-3
+     - With A = 7,000 um2, 5 H^2 x 0.53 = A + 11,236 um2 gives H = 82.96 um
+       (307 rows), but an upright SRAM needs 312 rows.
+     - High
+     - The floorplan script computes H from the synthesized area. The R90
+       arrangement that the plan offered for fewer rows has no pin access, so
+       the SRAMs always stand upright and the rows are raised to 312 where 53%
+       gives fewer.
+     - The floorplan record in ``runs/`` and the CI floorplan check
+   * - DR-4
+     - After two APB writes the toggle request and the core's copy are both
+       0, so a core reset alone brings back the old shift while APB reads the
+       new one. A short ``rst_n`` pulse can fall between two ``pclk`` edges.
+     - High
+     - Each domain synchronizes the other's reset, both ends of the
+       handshakes are held in reset while either domain is, and the core's
+       configuration is invalid until it has been sent again. Each reset lasts
+       at least 43 ``clk`` and 4 ``pclk`` cycles.
+     - ``test=resets`` (each reset alone and both together at the minimum
+       length, in mid-traffic and in each cycle of a transfer, with an access
+       in the first cycle after each reset)
+   * - DR-5
+     - The shift changes in drain cycle 7 of pass 20, so two halves of a pass
+       are rounded differently.
+     - Medium
+     - The core's working copy loads at the start of a stripe.
+     - ``test=config``
+   * - DR-6
+     - Tile t + 1 swaps in cycle 3 of its reads, but at the full stream rate
+       tile t + 2's first words arrive earlier and overwrite its shadow
+       weights.
+     - Medium
+     - A shadow-full flag per column, cleared by the swap. A tile starts only
+       when all flags are set, and an N-word buffer takes words early.
+     - ``test=workload`` (distinct weights in every tile, parameter stream
+       always valid)
+   * - DR-7
+     - A source that paces the weight words at one per 3.5 cycles falls 24.5
+       cycles behind per pass, because of the positional words, and a row
+       takes 67,032 cycles.
+     - Medium
+     - The interface states the supply per tile as a deadline for each word.
+     - ``test=param_limit`` prints ``FIGURE row_cycles_limit``
+   * - DR-8
+     - For N = 5 a pass holds 8.75 words of results, which needs a masked
+       write, and the staging area was sized for N = 4.
+     - Medium
+     - P = ceil(192 / N), dead columns write zero, results packed through a
+       carry register, word map checked for N = 3 to 6.
+     - ``tests/run_ncol.sh`` (N = 3, 5 and 6 against the model)
+   * - DR-9
+     - The region widths summed to 437 um against a 421 um core, and the
+       drain strip sat near 100% density while the array sat at 25%.
+     - Medium
+     - Each region is sized from its own cells at one common density.
+     - The region report in the first placed run's record
+   * - R2-1
+     - Row r runs with shift 8, and shift 10 is written for row r + 1. Row
+       r + 1's load starts the cycle after row r's last bank read and loads the
+       working copy, so row r's last pass, drained later, uses 10, and so does
+       its normalization.
+     - High
+     - The drain copies SHIFT when pass 0 starts and the normalization copies
+       EPS when it starts.
+     - ``test=config``
+   * - R2-2
+     - Only ``rst_n`` is pulsed while APB holds shift 9 and the first pixel
+       word waits. The core accepts the word before the configuration has been
+       sent again, and the row runs with the reset value.
+     - High
+     - ``pix_tready`` stays low until a configuration transfer has completed
+       after the last reset of either domain.
+     - ``test=reset_config``
+   * - R2-3
+     - The source delivers 391 words per pass but pauses 40 cycles once per
+       pass. Each pause inserts an idle tile, and a row takes 66,528 cycles.
+     - Medium
+     - The interface gives each word's deadline and the longest pause (24
+       cycles at N = 4).
+     - ``test=param_limit``

@@ -1,0 +1,116 @@
+# Layout settings of the tpe hard macro, read by the stage scripts and by the floorplan planner and checks
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef]
+set macro_lefs [list $platform_dir/lef/fakeram_256x128.lef]
+set slow_libs [list \
+  $platform_dir/lib/NLDM/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+  $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+  $platform_dir/lib/NLDM/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
+  $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+  $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+  $platform_dir/lib/NLDM/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
+  $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz \
+  $platform_dir/lib/NLDM/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz \
+  $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
+  $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz \
+  $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+  $platform_dir/lib/NLDM/fakeram_256x128.lib]
+set site_name asap7sc7p5t
+set sram_master fakeram_256x128
+set tap_master TAPCELL_ASAP7_75t_L
+
+# RVT is read only for the port driver that the SDC names. SDFH stays usable so that repairs can
+# upsize a scan flop whose QN drives a long wire (prod_q into the adder tree).
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4* SDFL* ICG*}
+
+# Floorplan
+set fp_utilisation 0.53
+# Placement adds port buffers and repairs, about 0.6 points on the full netlist
+set fp_utilisation_tolerance 0.015
+set fp_aspect 5.0
+set fp_core_margin 1.08
+# With fewer than 312 rows the plan turns the SRAMs R90, but the router finds no access point on any
+# of their M4 pins on a turned edge. We raise the rows to 312 instead, which costs well under a point
+# of utilisation while the cells need close to 312 rows. auto follows the plan.
+set fp_arrangement upright
+set fp_min_strip 6.0
+set fp_min_channel 7.0
+set fp_macro_halo 1.0
+set fp_sram_roles {
+  line_bank {u_line_banks\W+g_bank\W+(\d+)\W}
+  drain     {u_drain\W+g_dsram\W+(\d+)\W}
+}
+set fp_region_modules {
+  west_strip  {u_pixel_in}
+  line_banks  {u_line_banks}
+  gather      {u_gather}
+  array       {u_array u_sequencer u_param_in u_apb u_cdc}
+  drain       {u_drain u_norm}
+  east_strip  {}
+}
+set fp_top_cell_regions {
+  west_strip  {^pix_}
+  east_strip  {^tok_}
+}
+
+# Pins
+# M4 and M5 are the lowest layers that ASAP7 allows for block pins in each direction, so the pins
+# sit next to the rows and the SRAM pins, which are on M4 too. South pins dodge the M5 straps.
+set pin_layer_side M4
+set pin_layer_south M5
+set pin_strap_clearance 0.1
+
+# Taps
+set tap_distance 25
+
+# Power grid
+set pdn_pin_layer M9
+set pdn_rail_width 0.018
+set pdn_m5_width 0.12
+set pdn_m5_spacing 0.072
+set pdn_m5_pitch 5.4
+set pdn_m5_offset 0.3
+set pdn_m6_width 0.288
+set pdn_m6_spacing 0.096
+set pdn_m6_pitch 5.4
+set pdn_m6_offset 0.513
+set pdn_m7_width 0.544
+set pdn_m7_spacing 0.6
+set pdn_m8_width 1.6
+set pdn_m8_spacing 1.0
+set pdn_m8_pitch 20.0
+set pdn_m8_offset 2.0
+set pdn_m9_width 1.6
+set pdn_m9_spacing 1.0
+set pdn_m9_pitch 20.0
+set pdn_m9_offset 2.0
+set pdn_v6_cut_pitch 0.078
+set pdn_v8_cut_pitch 0.114
+set pdn_sram_m5_pitch 2.16
+set pdn_sram_m5_offset 0.5
+
+# Routing layers
+set route_signal_min M2
+set route_signal_max M7
+set route_clock_min M4
+set route_clock_max M7
+
+# Slices
+set slice_south_margin 6.0
+set slice_block_margin 0.5
+set slice_column_gap 0.054
+set slice_product_share 0.45
+set slice_tolerance 2.0
+
+# Placement
+set place_density 0.60
+
+# Scan chains
+set scan_band_height 2.16
+set scan_sync_first_stage {\mstage1_q\M}
