@@ -195,7 +195,9 @@ the last weight word of each pass.
 
 The 48 norm words are a sequence of their own, with ``prm_tlast`` on word 47.
 They may be sent between any two words of the pass sequence, and must all have
-been accepted before the normalization pass of the first row starts.
+been accepted before the normalization pass of the first row starts. The index
+wraps, so a 49th norm word is word 0 of a new set, and a new set replaces the
+old one word by word.
 
 The engine counts words in each sequence. Input that breaks the order is handled
 as follows.
@@ -210,8 +212,10 @@ as follows.
        a weight word is expected, or a word with ``tuser`` = 3
      - The word is accepted and dropped, and the expected position does not
        move. STATUS.PRM_KIND is set.
-   * - ``prm_tlast`` that disagrees with the count
-     - The word is used by its count. STATUS.PRM_FRAMING is set.
+   * - ``prm_tlast`` that disagrees with the count (including a positional
+       word with ``prm_tlast`` = 1)
+     - The word is used by its count. STATUS.PRM_FRAMING is set. A word
+       dropped for its kind is not checked for framing.
    * - The stream stops
      - The engine starts no tile until all N weight words of the tile are in
        its shadow registers, so a stall inserts idle cycles between tiles, never
@@ -254,8 +258,9 @@ APB registers
 
 The APB slave answers every access with no wait state. Its outputs are
 registered, so ``apb_prdata`` and ``apb_pslverr`` are valid in the access phase.
-``apb_pready`` is 1 whenever ``presetn`` has been released, and 0 while the APB
-domain is in reset. Bits 1 and 0 of ``apb_paddr`` are ignored.
+``apb_pready`` is 0 while the APB domain is in reset and rises with the
+second edge of ``pclk`` that sees ``presetn`` high, so an access whose setup
+phase falls in the first ``pclk`` cycle after the reset gets one wait state. Bits 1 and 0 of ``apb_paddr`` are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -317,7 +322,8 @@ Configuration crossing
 SHIFT and EPS live in the APB domain. A write sets CFG_BUSY, and the
 configuration (both values together) is sent to the core by a request and
 acknowledge handshake. The core holds it as its pending copy. CFG_BUSY clears
-when the acknowledge returns and no newer write is waiting. A second write
+when the acknowledge returns and no newer write is waiting. A reset of either
+domain also sets CFG_BUSY, because the configuration is then sent again. A second write
 while a transfer is in flight is sent in a following transfer.
 
 The core copies the pending values into its working copy when it accepts the
@@ -354,8 +360,11 @@ reset is active.
      - Effect
    * - ``rst_n`` alone
      - Every register of the core is cleared. A row in flight is lost, and a
-       token cut short has no ``tok_tlast``. ``pix_tready`` and ``prm_tready``
-       are low and ``tok_tvalid`` is low from the first cycle of the reset.
+       token cut short has no ``tok_tlast``. ``pix_tready``, ``prm_tready`` and
+       ``tok_tvalid`` fall at the first clock edge at which the synchronized
+       reset is active (at most three ``clk`` cycles after ``rst_n`` falls) and
+       stay low through the reset. A word transferred before that edge belongs
+       to the traffic that the reset discards.
        The parameter sequences start again at positional word 0 of pass 0 and
        at norm word 0. The SRAM contents stay, so norm words loaded before the
        reset stay valid. The APB registers keep their values, CFG_STATUS.CORE_RESET reads
@@ -371,7 +380,7 @@ reset is active.
        and the norm words.
 
 An access in the first ``pclk`` cycle after ``presetn`` rises is answered
-normally. A stream word offered in the first ``clk`` cycle after ``rst_n``
+with at most one wait state. A stream word offered in the first ``clk`` cycle after ``rst_n``
 rises waits until the engine raises its ``tready``.
 
 Drain SRAM accesses
