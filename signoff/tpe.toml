@@ -1,0 +1,66 @@
+# Sign-off of the tpe hard macro. The limits come from the specification
+# (tpe.limits.toml); what follows names the implementation's files.
+include = "signoff/tpe.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/tpe/1_synth.v"
+def = "build/tpe/final.def"
+gds = "build/tpe/final.gds"
+
+# The SRAM runs in every simulation from our model of the kit macro, which
+# stores a written word instead of OR-ing it into the old one.
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/fakeram_256x128.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Shift mode keeps the functional port budgets, so that no port is left
+# unconstrained while the scan paths are timed.
+[[timing.port]]
+name = "pix_*"
+modes = ["shift"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = "prm_*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "tok_*"
+modes = ["shift"]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# The chains are timed in functional mode too, against their own clock.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.375]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+reason = "scan chains are stitched after placement; the RTL ties scan_out low"
