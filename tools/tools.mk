@@ -60,3 +60,12 @@ eqcheck: equivalence
 
 space := $(subst ,, )
 comma := ,
+
+# Every tool that the flow and the checks call must be on PATH
+REQUIRED_TOOLS := $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK) openroad verilator
+
+.PHONY: tools-check
+tools-check:
+	@for tool in $(REQUIRED_TOOLS); do \
+		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
