@@ -82,3 +82,43 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 FORCE:
+
+# Continuous integration: function sign-off, the flow through placement,
+# equivalence, the early constraint checks and the floorplan checks. Every
+# step runs, and the summary line counts them.
+SIGNOFF      ?= signoff
+SIGNOFF_JOBS ?= 4
+CI_DIR       := $(BUILD_DIR)/ci
+CI_STEPS     := tools-check ci-lock ci-function ci-flow-steps ci-early ci-floorplan-cases ci-model ci-ncol
+
+.PHONY: ci $(CI_STEPS)
+ci:
+	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR); passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "=== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "=== $$step passed"; \
+		else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+ci-lock:
+	command -v $(SIGNOFF) > /dev/null
+	$(SIGNOFF) lock
+
+ci-function:
+	$(SIGNOFF) run signoff/tpe.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+		--out $(CI_DIR)/function
+
+ci-flow-steps: ci-flow
+
+ci-early: ci-flow
+	$(SIGNOFF) run signoff/tpe.toml --early $(BUILD_DIR)/3_4_place_dp.def -j $(SIGNOFF_JOBS) \
+		--out $(CI_DIR)/early
+
+ci-floorplan-cases: check-floorplan-cases
+
+ci-model:
+	$(PYTHON) -m unittest discover -s model -t model
+
+ci-ncol:
+	bash tests/run_ncol.sh

@@ -26,7 +26,11 @@ proc draw_picture {} {
     gui::set_heatmap Placement rebuild
     gui::set_display_controls "Heat Maps/Placement Density" visible true
   }
-  save_image -width 2400 $::env(PICTURE_PNG)
+  set width 2400
+  if {[info exists ::env(PICTURE_WIDTH)]} {
+    set width $::env(PICTURE_WIDTH)
+  }
+  save_image -width $width $::env(PICTURE_PNG)
 }
 
 # The viewer opens offscreen, draws, and closes again

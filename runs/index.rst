@@ -1,0 +1,89 @@
+Runs
+====
+
+One line for each run that decided something. Slack is setup slack at SS
+(0.63 V, 100 C) with 5% OCV and 28 ps of uncertainty, as the flow's own
+timer reports it with ideal clocks before the clock tree. Area is the
+standard-cell area with taps, SRAMs excluded. Records are in this folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 14 12 9 9 8 8 6 10 14
+
+   * - Run
+     - RTL and flow
+     - Stage reached
+     - Cells
+     - WNS ps
+     - TNS ps
+     - Hold ps
+     - Overflow
+     - DRC
+     - Area um2
+     - Record
+   * - r01
+     - RTL before 186a178
+     - synthesis
+     - 44,889
+     - -70.9
+     - -4,584
+     - 
+     - 
+     - 
+     - 6,552
+     - :doc:`r01_first_synthesis`
+   * - r02
+     - development netlist
+     - floorplan, failed
+     - 31,405
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`r02_rotated_srams`
+   * - r03
+     - RTL before 186a178
+     - detailed placement
+     - 51,823
+     - -11.8
+     - -32.9
+     - 
+     - 0
+     - 
+     - 
+     - :doc:`r03_first_placement`
+   * - r04
+     - as r03, scan flops sizable
+     - detailed placement
+     - 51,760
+     - +66.3
+     - 0
+     - 
+     - 0
+     - 
+     - 
+     - :doc:`r03_first_placement`
+   * - r05
+     - 373d949
+     - detailed placement
+     - 51,579
+     - -9.9
+     - -29.9
+     - 
+     - 
+     - 
+     - 7,816
+     - :doc:`r05_adder_tree`
+   * - r06
+     - 373d949, no FAx1 in synthesis
+     - detailed placement
+     - 59,969
+     - +24.2
+     - 0
+     - 
+     - 
+     - 
+     - 8,812
+     - :doc:`r05_adder_tree`
