@@ -55,15 +55,17 @@ their plusargs (see ``tests/README.rst``).
        handshakes are held in reset while either domain is, and the core's
        configuration is invalid until it has been sent again. Each reset lasts
        at least 43 ``clk`` and 4 ``pclk`` cycles.
-     - ``test=resets`` (each reset alone and both together at the minimum
-       length, in mid-traffic and in each cycle of a transfer, with an access
-       in the first cycle after each reset)
+     - ``test=reset`` (seeds 1 and 2: each reset alone and both together at
+       the minimum length, in mid-traffic, with an access in the first cycle
+       after each reset), ``test=reset_sweep`` (each reset started in each
+       cycle of a transfer), ``test=apb_map``
    * - DR-5
      - The shift changes in drain cycle 7 of pass 20, so two halves of a pass
        are rounded differently.
      - Medium
      - The core's working copy loads at the start of a stripe.
-     - ``test=config``
+     - ``test=workload`` (SHIFT and EPS written during row 0),
+       ``test=malformed`` (a restarted stripe takes the new values)
    * - DR-6
      - Tile t + 1 swaps in cycle 3 of its reads, but at the full stream rate
        tile t + 2's first words arrive earlier and overwrite its shadow
@@ -79,7 +81,8 @@ their plusargs (see ``tests/README.rst``).
        takes 67,032 cycles.
      - Medium
      - The interface states the supply per tile as a deadline for each word.
-     - ``test=param_limit`` prints ``FIGURE row_cycles_limit``
+     - ``test=workload`` prints ``FIGURE row_cycles``,
+       ``test=supply_limit`` prints ``FIGURE row_cycles_limit``
    * - DR-8
      - For N = 5 a pass holds 8.75 words of results, which needs a masked
        write, and the staging area was sized for N = 4.
@@ -101,7 +104,8 @@ their plusargs (see ``tests/README.rst``).
      - High
      - The drain copies SHIFT when pass 0 starts and the normalization copies
        EPS when it starts.
-     - ``test=config``
+     - ``test=workload`` (SHIFT 8 to 10 written during row 0, row 1's load
+       starting the cycle after row 0's last bank read)
    * - R2-2
      - Only ``rst_n`` is pulsed while APB holds shift 9 and the first pixel
        word waits. The core accepts the word before the configuration has been
@@ -109,11 +113,13 @@ their plusargs (see ``tests/README.rst``).
      - High
      - ``pix_tready`` stays low until a configuration transfer has completed
        after the last reset of either domain.
-     - ``test=reset_config``
+     - ``test=reset`` (core reset alone while APB holds SHIFT 9 and the first
+       word of the next stripe is held valid)
    * - R2-3
      - The source delivers 391 words per pass but pauses 40 cycles once per
        pass. Each pause inserts an idle tile, and a row takes 66,528 cycles.
      - Medium
      - The interface gives each word's deadline and the longest pause (24
        cycles at N = 4).
-     - ``test=param_limit``
+     - ``test=supply_limit`` (each tile's words at their deadline, and a
+       24-cycle pause)
