@@ -90,9 +90,17 @@ to the banks.
      - Operand and active weight registers through the multipliers into the
        product registers ``prod_q``.
    * - 5
-     - Product registers through the adder tree into the column sum ``sum_q``.
+     - Product registers through four 4-input adders into the partial sums
+       ``part_q``, one for each group of four array rows.
    * - 6
+     - Partial sums through a 4-input adder into the column sum ``sum_q``.
+   * - 7
      - Column sum plus ring head into the ring tail (``ring_q``).
+
+A partial sum is 18 bits wide, because four products of -128 x -128 add up
+to 2^16, and the column sum is 20 bits. The tree is split in two because its
+single-cycle form, eleven full adders deep, left no setup margin after
+placement (``runs/``, adder tree record).
 
 A valid bit, a first-tile bit and a drain bit travel with each cycle. The swap
 strobe of a tile is issued with its first read and delayed three cycles, so the
@@ -314,8 +322,8 @@ core. With ``A`` the cell and tap area and H the core height,
 ``5 H^2 x 0.53 = A + 11,236 um2`` (eight SRAMs of 1,404.5 um2). An upright SRAM
 (84 um tall) needs at least 312 rows of 0.27 um (84.24 um), which holds only for
 ``A`` of 7,570 um2 or more. The floorplan script computes H from ``A`` and
-rounds the rows down. At the first synthesis (N = 4) ``A`` is 7,597 um2, which
-gives exactly 312 rows, a core of 421.2 x 84.24 um and 53.1% utilization.
+rounds the rows down. With the RTL at N = 4 ``A`` is about 7,800 um2, which
+gives 313 rows, a core of 422.6 x 84.5 um and 53.8% utilization (``runs/``).
 
 The SRAMs stand upright in one band. The line banks form three facing pairs at
 the west end, frame 0 bank ``m`` mirrored with its pins east and frame 1 bank
@@ -367,8 +375,8 @@ Sizes and margins
      - 16,000 to 20,000
    * - Adder trees and accumulators
      - 8,000
-   * - Array registers (about 4,600 flip-flops)
-     - 4,600
+   * - Array registers (about 4,900 flip-flops)
+     - 4,900
    * - Gather, line banks, sequencer, parameter input
      - 3,000
    * - Drain lanes and statistics

@@ -1,7 +1,7 @@
 // The 16 x NCOL weight-stationary array. The unfolded activation vector is
 // registered once at the west edge in bcast_q and fanned out from there to the
 // operand registers of every column. The ring controls are delayed from the
-// sequencer's cycle 2 to cycle 6, where the old ring heads leave as drain data.
+// sequencer's cycle 2 to cycle 7, where the old ring heads leave as drain data.
 module tpe_array #(
     parameter int NCOL = 4
 ) (
@@ -25,9 +25,9 @@ module tpe_array #(
 );
 
     logic [15:0][7:0] bcast_q;
-    logic [6:3]       rotate_q;
-    logic [6:3]       first_q;
-    logic [6:3]       drain_q;
+    logic [7:3]       rotate_q;
+    logic [7:3]       first_q;
+    logic [7:3]       drain_q;
     logic [3:0]       drain_token_q;
 
     // Broadcast register
@@ -35,16 +35,16 @@ module tpe_array #(
         bcast_q <= unfold;
     end
 
-    // Ring controls, cycles 3 to 6
+    // Ring controls, cycles 3 to 7
     always_ff @(posedge clk) begin
         if (rst) begin
             rotate_q <= '0;
             first_q  <= '0;
             drain_q  <= '0;
         end else begin
-            rotate_q <= {rotate_q[5:3], array_valid | array_drain};
-            first_q  <= {first_q[5:3], array_first};
-            drain_q  <= {drain_q[5:3], array_drain};
+            rotate_q <= {rotate_q[6:3], array_valid | array_drain};
+            first_q  <= {first_q[6:3], array_first};
+            drain_q  <= {drain_q[6:3], array_drain};
         end
     end
 
@@ -58,8 +58,8 @@ module tpe_array #(
             .swap        (array_swap),
             .shadow_load (shadow_load[c]),
             .shadow_data (shadow_data[c]),
-            .ring_rotate (rotate_q[6]),
-            .ring_load   (first_q[6]),
+            .ring_rotate (rotate_q[7]),
+            .ring_load   (first_q[7]),
             .swap_strobe (swap_strobe[c]),
             .ring_head   (drain_data[32*c+31:32*c])
         );
@@ -69,7 +69,7 @@ module tpe_array #(
     always_ff @(posedge clk) begin
         if (rst) begin
             drain_token_q <= '0;
-        end else if (drain_q[6]) begin
+        end else if (drain_q[7]) begin
             if (drain_token_q == 4'd13) begin
                 drain_token_q <= '0;
             end else begin
@@ -78,7 +78,7 @@ module tpe_array #(
         end
     end
 
-    assign drain_valid = drain_q[6];
+    assign drain_valid = drain_q[7];
     assign drain_token = drain_token_q;
 
 endmodule

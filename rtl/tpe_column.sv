@@ -1,9 +1,10 @@
-// One output column: the broadcast activations times 16 INT8 weights, summed and
-// accumulated per token in a 14-entry ring. The next tile's weights wait in the
-// shadow registers and move to the active registers through four clock gates, on
-// the edge at which the tile's first activation reaches act_q. The ring moves one
-// entry on every valid or drain cycle, so token p's accumulator is at the head in
-// the cycle in which its column sum arrives.
+// One output column: the broadcast activations times 16 INT8 weights, summed in
+// two stages (four partial sums, then the column sum) and accumulated per token
+// in a 14-entry ring. The next tile's weights wait in the shadow registers and
+// move to the active registers through four clock gates, on the edge at which
+// the tile's first activation reaches act_q. The ring moves one entry on every
+// valid or drain cycle, so token p's accumulator is at the head in the cycle in
+// which its column sum arrives.
 module tpe_column (
     input  logic             clk,
     input  logic             rst,
@@ -20,21 +21,25 @@ module tpe_column (
     output logic [31:0]      ring_head
 );
 
-    // A product is at most 2^14 in magnitude, so 16 of them fit 20 bits.
-    localparam int SUM_WIDTH = 20;
+    // A product is at most 2^14 in magnitude. Four products of -128 x -128 make
+    // +2^16, one past the 17-bit signed range, so a partial sum takes 18 bits.
+    localparam int PART_WIDTH = 18;
+    localparam int SUM_WIDTH  = 20;
 
-    logic                   swap_q;
-    logic [15:0][7:0]       act_q;
-    logic [15:0][7:0]       wgt_shadow_q;
-    logic [15:0][7:0]       wgt_active_q;
-    logic [15:0][15:0]      prod_q;
-    logic [SUM_WIDTH-1:0]   sum_q;
-    logic [13:0][31:0]      ring_q;
+    logic                             swap_q;
+    logic [15:0][7:0]                 act_q;
+    logic [15:0][7:0]                 wgt_shadow_q;
+    logic [15:0][7:0]                 wgt_active_q;
+    logic [15:0][15:0]                prod_q;
+    logic [3:0][PART_WIDTH-1:0]       part_q;
+    logic [SUM_WIDTH-1:0]             sum_q;
+    logic [13:0][31:0]                ring_q;
 
-    logic [3:0]             group_clk;
-    logic [SUM_WIDTH-1:0]   sum_next;
-    logic [31:0]            sum_wide;
-    logic [31:0]            ring_tail;
+    logic [3:0]                       group_clk;
+    logic [3:0][PART_WIDTH-1:0]       part_next;
+    logic [SUM_WIDTH-1:0]             sum_next;
+    logic [31:0]                      sum_wide;
+    logic [31:0]                      ring_tail;
 
     // Swap strobe, registered next to the column
     always_ff @(posedge clk) begin
@@ -79,11 +84,25 @@ module tpe_column (
         end
     end
 
-    // Adder tree
+    // Partial sums, one per group of four rows
+    always_comb begin
+        for (int g = 0; g < 4; g++) begin
+            part_next[g] = '0;
+            for (int r = 4*g; r < 4*g+4; r++) begin
+                part_next[g] = part_next[g] + {{(PART_WIDTH-16){prod_q[r][15]}}, prod_q[r]};
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        part_q <= part_next;
+    end
+
+    // Column sum
     always_comb begin
         sum_next = '0;
-        for (int r = 0; r < 16; r++) begin
-            sum_next = sum_next + {{(SUM_WIDTH-16){prod_q[r][15]}}, prod_q[r]};
+        for (int g = 0; g < 4; g++) begin
+            sum_next = sum_next + {{(SUM_WIDTH-PART_WIDTH){part_q[g][PART_WIDTH-1]}}, part_q[g]};
         end
     end
 
@@ -93,7 +112,9 @@ module tpe_column (
 
     // Accumulator ring
     assign sum_wide  = {{(32-SUM_WIDTH){sum_q[SUM_WIDTH-1]}}, sum_q};
-    assign ring_tail = ring_load ? sum_wide : ring_q[0] + sum_wide;
+    // The load clears the head operand instead of choosing the sum, so the sign
+    // bit of sum_q, which feeds 13 adder bits, goes straight into the adder.
+    assign ring_tail = (ring_load ? 32'd0 : ring_q[0]) + sum_wide;
 
     always_ff @(posedge clk) begin
         if (ring_rotate) begin

@@ -42,7 +42,7 @@ module tpe_sequencer #(
     logic       drain_q;
     logic       swap_q;
     logic       pass0_start_q;
-    logic       drain_ahead_q;
+    logic [1:0] drain_ahead_q;
 
     // Next tile to start
     logic       tile_frame_q;
@@ -176,14 +176,16 @@ module tpe_sequencer #(
         end
     end
 
-    // Row and drain pulses, in the cycle of the first read
+    // Row pulse in the cycle of the first read (cycle 0). The drain reads its
+    // positional words six cycles ahead of the first drain_valid, which the
+    // array gives in cycle 7, so drain_ahead waits until cycle 1.
     always_ff @(posedge clk) begin
         if (rst) begin
             pass0_start_q <= 1'b0;
-            drain_ahead_q <= 1'b0;
+            drain_ahead_q <= '0;
         end else begin
             pass0_start_q <= start_tile & row_start;
-            drain_ahead_q <= (start_tile & first_tile & undrained_q) | start_drain;
+            drain_ahead_q <= {drain_ahead_q[0], (start_tile & first_tile & undrained_q) | start_drain};
         end
     end
 
@@ -210,7 +212,7 @@ module tpe_sequencer #(
     assign array_drain  = drain_pipe_q[2];
     assign array_swap   = swap_pipe_q[2];
     assign pass0_start  = pass0_start_q;
-    assign drain_ahead  = drain_ahead_q;
+    assign drain_ahead  = drain_ahead_q[1];
     assign drain_pass   = drain_pass_q;
     assign drain_last   = drain_last_q;
     assign drain_area   = drain_area_q;
