@@ -87,3 +87,14 @@ standard-cell area with taps, SRAMs excluded. Records are in this folder.
      - 
      - 8,812
      - :doc:`r05_adder_tree`
+   * - r07
+     - 65d02c5
+     - detailed placement
+     - 52,628
+     - +72.8
+     - 0
+     - 
+     - 0
+     - 
+     - 7,972
+     - :doc:`r05_adder_tree`
