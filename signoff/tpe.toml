@@ -64,3 +64,27 @@ output_ns = [0.0, 0.375]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+# Clock domain crossings between clk and pclk (tpe_cdc): four-phase request
+# and acknowledge levels through two-flop synchronizers, and data held in the
+# sending domain from the request until the acknowledge returns.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.cfg_request_q", "u_cdc.cfg_acknowledge_q", "u_cdc.status_request_q", "u_cdc.status_acknowledge_q"]
+reason = "handshake levels of the configuration and status transfers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.cfg_hold_shift_q", "u_cdc.cfg_hold_eps_q", "u_cdc.status_hold_flags_q", "u_cdc.status_hold_rows_q"]
+reason = "held from the request until the acknowledge returns; taken when the synchronized request or acknowledge arrives"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "presetn"]
+reason = "each reset pin feeds a two-flop synchronizer in each domain"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the registers are 32-bit words, so the byte offset within a word is ignored"
