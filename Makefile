@@ -31,6 +31,7 @@ all: ci-flow
 include tools/tools.mk
 include flow/synth.mk
 include flow/pnr.mk
+include flow/post.mk
 
 # Layout stages, named by flow/pnr.mk where it sets them
 GLOBAL_PLACE_DB ?= $(BUILD_DIR)/3_2_place_gp.odb

@@ -12,6 +12,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from tclsettings import number, pairs, read_settings  # noqa: E402
 
 SRAM_WIDTH = 16.72
+WIDE_M4_SPACING = 0.072
 SRAM_HEIGHT = 84.0
 LINE_BANKS = 6
 DRAIN_SRAMS = 2
@@ -198,7 +199,10 @@ def upright(height, width, areas, settings, site_width, row_height, array_min):
         logic.append({"name": f"drain_channel_{k}", "min_width": footprint(min_channel, site_width), "cell_area": 0.0})
     logic.append({"name": "east_strip", "min_width": footprint(min_strip, site_width), "cell_area": areas["east_strip"]})
     sram_width = footprint(SRAM_WIDTH, site_width)
-    macro_width = (LINE_BANKS + DRAIN_SRAMS) * sram_width
+    # Where two line-bank pairs meet back to back, the SRAMs' full M4 obstructions must keep the wide
+    # metal spacing of M4, which the rounding to sites alone does not leave
+    back_gap = footprint(max(0.0, WIDE_M4_SPACING - (sram_width - SRAM_WIDTH)), site_width)
+    macro_width = (LINE_BANKS + DRAIN_SRAMS) * sram_width + (BANKS_PER_FRAME - 1) * back_gap
     density = solve_density(logic, width - macro_width, height)
     for region in logic:
         region["width"] = snap_down(region["width"], site_width)
@@ -219,6 +223,8 @@ def upright(height, width, areas, settings, site_width, row_height, array_min):
     x += by_name["west_strip"]["width"]
     line_bank_start = x
     for pair in range(BANKS_PER_FRAME):
+        if pair:
+            x += back_gap
         # Frame 0 bank mirrored so that its pins face east, frame 1 bank as drawn with its pins west
         macros.append({"role": "line_bank", "index": pair, "x": x, "y": 0.0, "orient": "MY"})
         x += sram_width

@@ -179,18 +179,25 @@ for {set k 0} {$k < [llength $chains]} {incr k} {
     incr position
   }
 
-  # The RTL ties scan_out low; its tie cell goes once the port leaves it
+  # The RTL ties scan_out low, and synthesis may put a buffer behind the tie cell. Both go once the
+  # port leaves them: a buffer left behind keeps the port's net name and reads as a second driver.
   set old_net [$scan_out getNet]
   $scan_out disconnect
-  if {$old_net ne "NULL"} {
+  while {$old_net ne "NULL"} {
     set driver [net_driver $old_net]
+    set next "NULL"
     if {[llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0 && $driver ne ""
-        && [string match TIE* [[[lindex $driver 0] getMaster] getName]]} {
+        && [regexp {^(TIE|BUF)} [[[lindex $driver 0] getMaster] getName]]} {
+      set input [[lindex $driver 0] findITerm A]
+      if {$input ne "NULL"} {
+        set next [$input getNet]
+      }
       odb::dbInst_destroy [lindex $driver 0]
     }
     if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
       odb::dbNet_destroy $old_net
     }
+    set old_net $next
   }
   $scan_out connect $previous
   puts "chain $k: [llength $chain] flops, [dict get $domain_of [[lindex $chain 0] getName]] domain"

@@ -21,6 +21,14 @@ set slow_libs [list \
   $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz \
   $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
   $platform_dir/lib/NLDM/fakeram_256x128.lib]
+# The SRAM has a typical view only, which serves both corners
+set fast_libs [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]
+set rcx_rules $platform_dir/rcx_patterns.rules
+set layer_map $platform_dir/KLayout/asap7.lyt
+set cell_gds [list \
+  $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
+  $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds \
+  $platform_dir/gds/asap7sc7p5t_28_R_220121a.gds]
 set site_name asap7sc7p5t
 set sram_master fakeram_256x128
 set tap_master TAPCELL_ASAP7_75t_L
@@ -114,3 +122,41 @@ set place_density 0.60
 # Scan chains
 set scan_band_height 2.16
 set scan_sync_first_stage {\mstage1_q\M}
+
+# Clock tree
+# The trunk is a binary tree along the long axis with 2^levels taps at mid height. Its cells are
+# kept by dont_touch, and the tree builder balances the leaf trees below them.
+set cts_trunk_levels 2
+set cts_trunk_cell BUFx16f_ASAP7_75t_L
+set cts_buffer_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_cell BUFx16f_ASAP7_75t_L
+set cts_sram_cell BUFx12f_ASAP7_75t_L
+set cts_cluster_size 20
+set cts_cluster_diameter 40
+set cts_wire_layer M5
+# Twice the width and spacing of the layer on the trunk nets
+set cts_ndr_width *2
+set cts_ndr_spacing *2
+# Spread of the arrivals at all register clock pins of one clock, in ps
+set cts_skew_limit 50.0
+
+# Timing repair, in ps on top of the SDC uncertainty
+set repair_setup_margin 10.0
+set repair_hold_margin 5.0
+
+# Routing
+set route_layer_adjustment 0.25
+
+# ECO on the routed database
+set eco_rounds 2
+set eco_hold_margin 5.0
+
+# Finish
+# One pair of fillers for each threshold, as a filler takes the threshold of the cells beside it
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# Limits of the finished block: the specification's SLVT share, and a ceiling on utilisation that
+# keeps room in the rows for the ECO's buffers
+set slvt_max_share 0.32
+set final_utilisation_max 0.60

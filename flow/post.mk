@@ -1,0 +1,113 @@
+# Layout stages of tpe after detailed placement: clock tree, routing, ECO, finish, GDS and views
+
+include tools/post_tools.mk
+
+ROUTE_TIMING_FILES := flow/route_timing.tcl flow/route_report.tcl $(SDC_FILES)
+
+CTS_DB          := $(BUILD_DIR)/4_1_cts.odb
+GLOBAL_ROUTE_DB := $(BUILD_DIR)/5_1_route_global.odb
+ROUTE_GUIDES    := $(BUILD_DIR)/5_1_route_global.guide
+DETAIL_ROUTE_DB := $(BUILD_DIR)/5_2_route_detail.odb
+ECO_DB          := $(BUILD_DIR)/5_3_eco.odb
+FINAL_DB        := $(BUILD_DIR)/final.odb
+FINAL_DEF       := $(BUILD_DIR)/final.def
+FINAL_NETLIST   := $(BUILD_DIR)/final.v
+FINAL_SDC       := $(BUILD_DIR)/final.sdc
+FINAL_SPEF      := $(BUILD_DIR)/final_slow.spef $(BUILD_DIR)/final_fast.spef
+FINAL_GDS       := $(BUILD_DIR)/final.gds
+ROUTED_PICTURE  := $(BUILD_DIR)/routed.png
+
+$(eval $(call layout_stage,4_1_cts,$(call stage_files,4_1_cts),flow/cts.tcl,\
+	$(DETAIL_PLACE_DB) $(ROUTE_TIMING_FILES)))
+$(eval $(call layout_stage,5_1_route_global,$(call stage_files,5_1_route_global) $(ROUTE_GUIDES),\
+	flow/route_global.tcl,$(CTS_DB) $(ROUTE_TIMING_FILES)))
+$(eval $(call layout_stage,5_2_route_detail,$(call stage_files,5_2_route_detail),flow/route_detail.tcl,\
+	$(GLOBAL_ROUTE_DB) $(ROUTE_GUIDES) $(ROUTE_TIMING_FILES)))
+$(eval $(call layout_stage,5_3_eco,$(call stage_files,5_3_eco),flow/eco.tcl,\
+	$(DETAIL_ROUTE_DB) $(ROUTE_GUIDES) $(ROUTE_TIMING_FILES)))
+$(eval $(call layout_stage,6_1_finish,$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SDC) $(FINAL_SPEF),\
+	flow/finish.tcl,$(ECO_DB) $(ROUTE_TIMING_FILES)))
+
+# GDS
+$(STAMP_DIR)/gds.stamp: FORCE | $(FINAL_DEF)
+	@$(PYTHON) flow/stamp.py $@ --files $(FINAL_DEF) flow/finish_gds.py $(PNR_COMMON) tools/post_tools.mk
+
+$(FINAL_GDS): $(STAMP_DIR)/gds.stamp
+	$(call run_gds_merge,$(FINAL_DEF),$@,$(LOG_DIR)/6_2_gds.log)
+
+$(ROUTED_PICTURE): $(FINAL_DEF) flow/finish_picture.tcl
+	$(call run_routed_picture,$(FINAL_DEF),$@,$(LOG_DIR)/routed_picture.log)
+
+# Views: abstract LEF, and Liberty at SS and at FF, each corner in a session of its own. Their SDC
+# is the functional one without set_driving_cell.
+VIEW_DIR      := $(BUILD_DIR)/views
+VIEW_SDC_DIR  := $(VIEW_DIR)/constraints
+VIEW_SDC      := $(VIEW_SDC_DIR)/func.sdc
+VIEW_LEF      := $(VIEW_DIR)/tpe.lef
+VIEW_LIBS     := $(VIEW_DIR)/tpe_slow.lib $(VIEW_DIR)/tpe_fast.lib
+
+$(VIEW_SDC): $(SDC_FILES)
+	mkdir -p $(VIEW_SDC_DIR)
+	for file in $(SDC_FILES); do grep -v '^ *set_driving_cell' $$file > $(VIEW_SDC_DIR)/$$(basename $$file); done
+	! grep -q set_driving_cell $(VIEW_SDC_DIR)/*.sdc
+
+$(VIEW_LEF): $(FINAL_DB) flow/views.tcl
+	mkdir -p $(VIEW_DIR)
+	$(call run_layout,flow/views.tcl,$(LOG_DIR)/views_lef.log,VIEW=lef)
+
+$(VIEW_DIR)/tpe_%.lib: $(FINAL_DB) $(FINAL_SPEF) $(VIEW_SDC) flow/views.tcl
+	mkdir -p $(VIEW_DIR)
+	$(call run_layout,flow/views.tcl,$(LOG_DIR)/views_$*.log,VIEW=$* VIEW_SDC=$(VIEW_SDC))
+
+# Our own measurements of the finished block. Each prints its figure and PASS or FAIL.
+MEASURE_DIR := $(BUILD_DIR)/reports/measure
+
+CLOCK_ENV = $(LAYOUT_ENV) CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(BUILD_DIR)/final_$(1).spef CLOCK_CORNER=$(1)
+
+measure: $(FINAL_DEF) $(FINAL_SPEF)
+	mkdir -p $(MEASURE_DIR)
+	$(PYTHON) scripts/slice_distance.py --def $(FINAL_DEF) --slots $(SLICE_SLOTS) --settings $(PNR_SETTINGS) \
+		| tee $(MEASURE_DIR)/slice_distance.txt
+	$(PYTHON) scripts/slvt_share.py --def $(FINAL_DEF) --settings $(PNR_SETTINGS) | tee $(MEASURE_DIR)/slvt_share.txt
+	$(PYTHON) scripts/utilisation.py --def $(FINAL_DEF) --settings $(PNR_SETTINGS) | tee $(MEASURE_DIR)/utilisation.txt
+	$(call run_layout,scripts/clock_tree.tcl,$(MEASURE_DIR)/clock_tree_slow.log,$(call CLOCK_ENV,slow)) \
+		|| { grep -E '^(clock|  )' $(MEASURE_DIR)/clock_tree_slow.log; exit 1; }
+	grep -E '^(clock|  )' $(MEASURE_DIR)/clock_tree_slow.log
+	$(call run_layout,scripts/clock_tree.tcl,$(MEASURE_DIR)/clock_tree_fast.log,$(call CLOCK_ENV,fast)) \
+		|| { grep -E '^(clock|  )' $(MEASURE_DIR)/clock_tree_fast.log; exit 1; }
+	grep -E '^(clock|  )' $(MEASURE_DIR)/clock_tree_fast.log
+
+# Each measurement must fail on the hand-made bad case
+MEASURE_CASES := tests/cases/measure
+
+measure-cases:
+	mkdir -p $(MEASURE_DIR)
+	! $(PYTHON) scripts/slice_distance.py --def $(MEASURE_CASES)/bad_final.def --slots $(MEASURE_CASES)/slices.tsv \
+		--settings $(PNR_SETTINGS) > $(MEASURE_DIR)/slice_distance_bad.txt
+	grep -q "FAIL" $(MEASURE_DIR)/slice_distance_bad.txt
+	! $(PYTHON) scripts/slvt_share.py --def $(MEASURE_CASES)/bad_final.def --settings $(PNR_SETTINGS) \
+		> $(MEASURE_DIR)/slvt_share_bad.txt
+	grep -q "FAIL" $(MEASURE_DIR)/slvt_share_bad.txt
+	! $(PYTHON) scripts/utilisation.py --def $(MEASURE_CASES)/bad_final.def --settings $(PNR_SETTINGS) \
+		> $(MEASURE_DIR)/utilisation_bad.txt
+	grep -q "FAIL" $(MEASURE_DIR)/utilisation_bad.txt
+	$(call run_layout,scripts/clock_tree.tcl,$(MEASURE_DIR)/clock_tree_bad.log,\
+		$(LAYOUT_ENV) CLOCK_DEF=$(MEASURE_CASES)/bad_final.def CLOCK_CORNER=slow) && exit 1 || true
+	grep -q "clock tree: FAIL" $(MEASURE_DIR)/clock_tree_bad.log
+	@echo "every measurement failed on its bad case, as it should"
+
+# Sign-off: the whole build from its sources, then the sign-off command and our measurements
+.PHONY: cts route eco finish gds views measure measure-cases signoff
+cts: $(CTS_DB)
+route: $(DETAIL_ROUTE_DB)
+eco: $(ECO_DB)
+finish: $(FINAL_DB)
+gds: $(FINAL_GDS) $(ROUTED_PICTURE)
+views: $(FINAL_GDS) $(VIEW_LEF) $(VIEW_LIBS) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_SDC)
+
+# The measurements run whatever the verdict, and the target fails if either fails
+signoff: gds views
+	rm -f $(LOG_DIR)/signoff.failed
+	$(call run_signoff,,$(LOG_DIR)/signoff.log) || touch $(LOG_DIR)/signoff.failed
+	$(MAKE) measure
+	test ! -e $(LOG_DIR)/signoff.failed

@@ -1,0 +1,32 @@
+# Database of $stage_input with two-corner timing, for the stages from the clock tree on
+
+define_corners slow fast
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+
+read_db $stage_input
+
+if {![info exists ::clock_tree_built]} {
+  set ::clock_tree_built 0
+}
+read_sdc $::env(FUNC_SDC)
+
+source $platform_dir/setRC.tcl
+# The platform gives M8 and M9 no resistance, which stops the power analysis
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set_wire_rc -clock -layer $cts_wire_layer
+set_dont_use $dont_use_cells
+set_routing_layers -signal $route_signal_min-$route_signal_max -clock $route_clock_min-$route_clock_max
+
+# Scan paths in the repairs
+# The functional SDC holds scan_en and scan_mode at 0. A clock gate whose test enable is held passes
+# no edge in the timer, and the shift paths (SI pins, the reset bypass) go untimed. The repairs
+# therefore run with both free, and sign-off holds them in each of its modes.
+proc free_test_controls {} {
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+}
