@@ -1,10 +1,12 @@
 Runs
 ====
 
-One line for each run that decided something. Slack is setup slack at SS
-(0.63 V, 100 C) with 5% OCV and 28 ps of uncertainty, as the flow's own
-timer reports it with ideal clocks before the clock tree. Area is the
-standard-cell area with taps, SRAMs excluded. Records are in this folder.
+One line for each run that decided something. WNS and TNS are setup slack
+at SS (0.63 V, 100 C) with 5% OCV and 28 ps of uncertainty. Up to detailed
+placement they come from the flow's own timer with ideal clocks; for routed
+runs they are the sign-off command's figures with extracted parasitics, and
+hold is the worst over SS and FF. Area is the standard-cell area with taps,
+SRAMs excluded. Records are in this folder.
 
 .. list-table::
    :header-rows: 1
@@ -98,3 +100,14 @@ standard-cell area with taps, SRAMs excluded. Records are in this folder.
      - 
      - 7,972
      - :doc:`r05_adder_tree`
+   * - r08
+     - 65d02c5
+     - GDS, whole sign-off
+     - 61,007
+     - +75.9
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 8,706
+     - :doc:`r08_first_route`
