@@ -19,7 +19,11 @@ proc draw_picture {} {
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
-  save_image -width 2400 $::env(PICTURE_PNG)
+  set width 2400
+  if {[info exists ::env(PICTURE_WIDTH)]} {
+    set width $::env(PICTURE_WIDTH)
+  }
+  save_image -width $width $::env(PICTURE_PNG)
 }
 
 # The viewer opens offscreen, draws, and closes again
