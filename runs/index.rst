@@ -111,3 +111,14 @@ SRAMs excluded. Records are in this folder.
      - 0
      - 8,706
      - :doc:`r08_first_route`
+   * - r09
+     - 9b9b891, e727963
+     - whole sign-off, clean checkout
+     - 55,298
+     - +74.4
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 8,673
+     - :doc:`r09_clean_signoff`
