@@ -43,7 +43,9 @@
       "+test=malformed",
       "+test=extremes",
       "+test=supply_limit",
-      "+test=apb_map"
+      "+test=apb_map",
+      "+test=reset_bypass",
+      "+test=sink_hold"
     ]
   },
   "spec": "doc/plan.rst",

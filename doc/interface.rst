@@ -251,7 +251,8 @@ order. A token is 192 INT8 channels in 24 words. Byte ``i`` of word ``w``
 of each token. At N = 4 the engine offers one word every two cycles while
 ``tok_tready`` is high. A sink that holds ``tok_tready`` low stalls the
 normalization pass, and the engine does not start pass 1 of the next row until
-that pass has finished.
+that pass has read all its results from the drain SRAMs. At most four token
+words of the row are then still to be sent.
 
 APB registers
 -------------
@@ -380,7 +381,15 @@ reset is active.
        and the norm words.
 
 An access in the first ``pclk`` cycle after ``presetn`` rises is answered
-with at most one wait state. A stream word offered in the first ``clk`` cycle after ``rst_n``
+with at most one wait state.
+
+With ``scan_mode`` = 1 each synchronized reset follows its pin, so the two
+synchronizer edges drop out of every reset latency. ``pix_tready``,
+``prm_tready`` and ``tok_tvalid`` are then low from the first rising edge of
+``clk`` at which ``rst_n`` is low, CFG_STATUS.CORE_RESET follows ``rst_n`` at
+every ``pclk`` edge, and ``apb_pready`` keeps its synchronizer. With
+``scan_mode`` = 1 and ``scan_en`` = 0 the engine otherwise works as in
+functional mode. A stream word offered in the first ``clk`` cycle after ``rst_n``
 rises waits until the engine raises its ``tready``.
 
 Drain SRAM accesses

@@ -171,6 +171,8 @@ TESTS = {
                  Row(0, 31, 0, positional="crafted", norm=1),
                  Row(5, 1, 7, norm=1)],
     "supply_limit": [Row(2, 9, 100), Row(6, 9, 100), Row(1, 9, 100)],
+    "sink_hold": [Row(7, 8, 300), Row(5, 11, 9000), Row(1, 10, 0)],
+    "reset_bypass": [Row(3, 6, 21), Row(0, 6, 21)],
 }
 
 # One row for the runs at other column counts, written on request

@@ -50,6 +50,10 @@ module tpe_bench #(
   localparam int MAX_SETS = 32;
   localparam int ROW_FIELDS = 8;
   localparam int MIN_RESET_CYCLES = 43;
+  // Row 1's normalization pass can start 26 cycles after row 2's first pixel
+  // word. The sink hold run lets go one cycle before, which starts the pass
+  // while the last word of row 0 is still in the normalization lanes.
+  localparam int SINK_RELEASE = 25;
   localparam real PCLK_HALF = 5.0;
   localparam real LIMIT_ROW_CYCLES = 66000;
   localparam logic [127:0] WORD_MARKER = 128'h54504531_43415345_53454E44_54504531;
@@ -124,8 +128,9 @@ module tpe_bench #(
   logic presetn_r = 1'b0;
   assign rst_n = rst_n_r;
   assign presetn = presetn_r;
+  logic scan_mode_r = 1'b0;
   assign scan_en = 1'b0;
-  assign scan_mode = 1'b0;
+  assign scan_mode = scan_mode_r;
   assign scan_in = '0;
 
   // Reset control
@@ -143,6 +148,8 @@ module tpe_bench #(
   int core_high_negedges = 0;
   bit judge = 1'b0;
   bit judge_apb = 1'b0;
+  real reset_fall_time = 0.0;
+  real reset_rise_time = 0.0;
 
   // Sources and sink
   word_t pix_queue[$];
@@ -175,6 +182,12 @@ module tpe_bench #(
   int sink_hold_left = 0;
   int watched_tag = -1;
   longint watched_cycle = 0;
+  int second_watched_tag = -1;
+  longint second_watched_cycle = 0;
+  int hold_row = -1;
+  int hold_after = 0;
+  int hold_length = 0;
+  longint hold_start = 0;
   longint first_token_cycle [MAX_ROWS];
   longint last_token_cycle [MAX_ROWS];
 
@@ -470,6 +483,8 @@ module tpe_bench #(
     prm_marked[word.mark]++;
     if (watched_tag >= 0 && word.tag == watched_tag)
       watched_cycle = cycle;
+    if (second_watched_tag >= 0 && word.tag == second_watched_tag)
+      second_watched_cycle = cycle;
     if (pause_after >= 0 && word.tag == pause_after) begin
       pause_left = pause_length;
       pause_done = 1'b1;
@@ -597,6 +612,7 @@ module tpe_bench #(
       end
       if ((reset_kind & APB) != 0)
         presetn_r = 1'b0;
+      reset_fall_time = $realtime;
       reset_left = reset_length;
       reset_phase = 2;
     end else if (reset_phase == 2) begin
@@ -604,10 +620,17 @@ module tpe_bench #(
       if (reset_left == 0) begin
         rst_n_r = 1'b1;
         presetn_r = 1'b1;
+        reset_rise_time = $realtime;
         first_offer = 1'b1;
         reset_phase = 3;
       end
     end
+  endfunction
+
+  // With scan_mode = 1 the synchronized resets follow their pins, and the two
+  // synchronizer edges drop out of every reset latency.
+  function automatic int reset_edges(int synchronized);
+    return scan_mode_r ? synchronized - 2 : synchronized;
   endfunction
 
   // Checks of the outputs as they stand for the next clock edge
@@ -621,11 +644,11 @@ module tpe_bench #(
                       pix_tready, prm_tready, tok_tvalid));
     if (tok_tvalid === 1'b1 && $isunknown({tok_tdata, tok_tlast}))
       error("unknown tok_tdata or tok_tlast while tok_tvalid is high");
-    if (!rst_n_r && core_low_edges >= 3 && (pix_tready !== 1'b0 || prm_tready !== 1'b0 ||
-                                            tok_tvalid !== 1'b0))
+    if (!rst_n_r && core_low_edges >= reset_edges(3) &&
+        (pix_tready !== 1'b0 || prm_tready !== 1'b0 || tok_tvalid !== 1'b0))
       error($sformatf("core reset: pix_tready %b prm_tready %b tok_tvalid %b, expected low",
                       pix_tready, prm_tready, tok_tvalid));
-    if (!presetn_r && apb_low_clk_edges >= 4 && pix_tready !== 1'b0)
+    if (!presetn_r && apb_low_clk_edges >= reset_edges(4) && pix_tready !== 1'b0)
       error("pix_tready high while presetn is low");
     core_quiet = rst_n_r && core_high_negedges >= 2;
     if (core_quiet && tok_valid_seen && !tok_tready_driven) begin
@@ -659,6 +682,11 @@ module tpe_bench #(
     core_held = reset_phase == 2 && ((reset_kind & CORE) != 0 || reset_hold_streams);
     pix_offer(core_held && !reset_hold_pixel);
     prm_offer(core_held);
+    if (hold_row >= 0 && expected_row == hold_row && row_token_count[hold_row] == hold_after) begin
+      sink_hold_left = hold_length;
+      hold_start = cycle;
+      hold_row = -1;
+    end
     if (core_held)
       tok_tready = 1'b0;
     else if (sink_hold_left > 0) begin
@@ -964,6 +992,120 @@ module tpe_bench #(
     if (seed != 1 && watched_cycle <= last_token_cycle[0])
       error($sformatf("row 1 took pass 1 weights at cycle %0d, before row 0's last token at %0d",
                       watched_cycle, last_token_cycle[0]));
+  endtask
+
+  // The sink holds the last token words of row 0 across all of row 1. Four
+  // words still to send means the normalization pass has read all its
+  // results, so row 1 must go on and take the weights of pass 1. The sink
+  // lets go about when row 1's normalization pass can start and holds again
+  // at once, so the pass starts while row 0's last word is still in the
+  // lanes. Row 1's tail is then held with five words to send, and row 2 must
+  // not take the weights of pass 1, tile 2 before row 1's last token word.
+  task automatic test_sink_hold();
+    longint released;
+    load_cases(1'b1);
+    check_rows(3);
+    watchdog_cycles = 240000;
+    watched_tag = (1 << 16) | ((96 + 2) << 3) | (NCOL - 1);
+    second_watched_tag = (2 << 16) | ((96 + 2) << 3) | (NCOL - 1);
+    hold_row = 0;
+    hold_after = ROW_TOKEN_WORDS - 4;
+    hold_length = 1 << 30;
+    bring_up();
+    fork
+      run_rows(0, 3);
+      begin
+        wait (row_started[2]);
+        wait_until(row_start[2] + SINK_RELEASE);
+        released = cycle;
+        sink_hold_left = 0;
+        wait_cycles(1);
+        sink_hold_left = 60;
+        hold_row = 1;
+        hold_after = ROW_TOKEN_WORDS - 5;
+        hold_length = 4000;
+      end
+    join
+    finish_rows(3, 3);
+    $display("row 0 held until cycle %0d, row 1 held from cycle %0d", released, hold_start);
+    $display("pass 1 weights taken by row 1 at cycle %0d, by row 2 at cycle %0d", watched_cycle,
+             second_watched_cycle);
+    if (watched_cycle == 0 || watched_cycle >= released)
+      error($sformatf("row 1 took pass 1 weights at cycle %0d, row 0's last words held until %0d",
+                      watched_cycle, released));
+    if (hold_row >= 0)
+      error("the sink never held row 1's last five token words");
+    if (second_watched_cycle <= last_token_cycle[1])
+      error($sformatf("row 2 took pass 1 weights at cycle %0d, before row 1's last token at %0d",
+                      second_watched_cycle, last_token_cycle[1]));
+  endtask
+
+  // First clock edges of pclk after a moment
+  function automatic real next_pclk_rise(real moment);
+    return pclk_phase + 2.0 * PCLK_HALF * ($floor((moment - pclk_phase) / (2.0 * PCLK_HALF)) + 1.0);
+  endfunction
+
+  function automatic real next_pclk_fall(real moment);
+    return next_pclk_rise(moment - PCLK_HALF) + PCLK_HALF;
+  endfunction
+
+  // Reads CORE_RESET in an access whose setup phase is sampled at the first
+  // rising edge of pclk after the moment
+  task automatic expect_core_reset(logic expected, real moment, string what);
+    logic [31:0] data;
+    logic slave_error;
+    real sampled;
+    sampled = next_pclk_fall($realtime) + PCLK_HALF;
+    if (sampled < next_pclk_rise(moment) - 0.1 || sampled > next_pclk_rise(moment) + 0.1)
+      fail_now({"CORE_RESET read misses the first pclk edge after ", what});
+    apb_read(ADDR_CFG_STATUS, data, slave_error);
+    if (data[1] !== expected || slave_error !== 1'b0)
+      error($sformatf("CFG_STATUS %h with apb_pslverr %b after %s, CORE_RESET expected %b", data,
+                      slave_error, what, expected));
+  endtask
+
+  // scan_mode = 1 with scan_en = 0: traffic as in functional mode, with each
+  // synchronized reset taken straight from its pin. A core reset cuts row 0,
+  // and row 1 runs through an APB reset alone.
+  task automatic test_reset_bypass();
+    load_cases(1'b1);
+    check_rows(2);
+    watchdog_cycles = 110000;
+    scan_mode_r = 1'b1;
+    bring_up();
+    configure_row(0);
+    queue_norm(row_norm(0));
+    queue_row(0);
+
+    // The core reset starts just after a rising edge of pclk, so that a read
+    // issued after it can be sampled on the next rising edge.
+    wait (row_started[0]);
+    wait_until(row_start[0] + 3000);
+    @(posedge pclk);
+    apply_reset(CORE);
+    expect_row(1);
+    queue_row(1);
+    expect_core_reset(1'b1, reset_fall_time, "rst_n fell");
+    finish_reset();
+    fork
+      expect_core_reset(1'b0, reset_rise_time, "rst_n rose");
+      begin
+        @(negedge clk);
+        if (prm_tready !== 1'b1)
+          error("prm_tready low after the first clk edge that saw rst_n high");
+      end
+    join
+    apb_expect(ADDR_SHIFT, row_shift(0));
+
+    // APB reset alone in row 1's stripe load, which pauses the load. Row 1
+    // keeps the copy it took at its first word.
+    wait (row_started[1]);
+    wait_until(row_start[1] + 300);
+    apply_reset(APB, 0, 1'b0, 1'b1);
+    finish_reset();
+    apb_expect(ADDR_SHIFT, 32'h0, 1'b0, '1, 3);
+    apb_expect(ADDR_EPS, 32'h0);
+    finish_rows(2, 1);
   endtask
 
   task automatic test_extremes();
@@ -1394,6 +1536,8 @@ module tpe_bench #(
       "supply_limit": test_supply_limit();
       "apb_map": test_apb_map();
       "single": test_single();
+      "sink_hold": test_sink_hold();
+      "reset_bypass": test_reset_bypass();
       default: fail_now({"unknown test ", test_name});
     endcase
     finish_test();
