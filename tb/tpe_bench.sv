@@ -687,7 +687,7 @@ module tpe_bench #(
       hold_start = cycle;
       hold_row = -1;
     end
-    if (core_held)
+    if (core_held || !judge)
       tok_tready = 1'b0;
     else if (sink_hold_left > 0) begin
       sink_hold_left--;
