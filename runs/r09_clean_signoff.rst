@@ -25,3 +25,19 @@ before the synchronized reset has acted. The first is reproduced by the RTL in
 Verilator from a random start (``--x-initial unique``,
 ``+verilator+rand+reset+2``, seed 3), so its cause lies in the RTL or in bench
 variables that the random start fills. Both remain open in ``signoff/pending``.
+
+Fix
+---
+
+The bench drove ``tok_tready`` high from the first cycle, so a power-up
+``tok_tvalid`` of 1, which the interface allows until the third ``clk`` edge,
+was taken as row 0's first word and every later word was compared one place
+off. Only the first 12 mismatches are printed, which made it look like token 0
+alone. The RTL needed no change. The bench now holds ``tok_tready`` low until
+it starts judging, and ``signoff run --only gatesim`` on the same RTL and
+layout passed::
+
+    gatesim      24 of 25 items passed, 587 s
+    fail pending/*: nothing fails under the pending row tpe:gatesim: remove the row
+
+The pending row is removed.
