@@ -52,6 +52,13 @@ def low_contrast_stripe(generator, tokens=range(model.TOKENS)):
     return stripe
 
 
+def plant_part_max_pixels(stripe):
+    """Token 0's 16 pixels of frame 0, line 0, colour 0 at 0 (activation -128),
+    for the planted weights of make_weights."""
+    for index in range(16):
+        stripe[0][0][3 * index] = 0
+
+
 def make_stripes():
     stripes = []
     for seed, kind in enumerate(["random", "random", "smooth", "low", "random", "mixed",
@@ -65,6 +72,7 @@ def make_stripes():
             stripes.append(low_contrast_stripe(generator))
         else:
             stripes.append(low_contrast_stripe(generator, range(0, model.TOKENS, 2)))
+    plant_part_max_pixels(stripes[6])
     return stripes
 
 
@@ -78,6 +86,13 @@ def make_weights(ncol_seed=0):
             for line in frame:
                 for colour in line:
                     colour[:] = [generator.randrange(-128, 128) for _ in range(16)]
+    # Channels 0 to 3 hold -128 in one group of four rows each (frame 0, line 0,
+    # colour 0): channel c in group c. On the planted pixels of stripe 6, each
+    # of the four columns at N = 4 (pass 0) then reaches a partial sum of +2^16
+    # in a different row group.
+    for channel in range(4):
+        group = channel
+        weights[channel][0][0][0][4 * group:4 * group + 4] = [-128] * 4
     return weights
 
 

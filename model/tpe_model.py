@@ -244,6 +244,28 @@ def accumulate_passes(stripe, weights, ncol=DEFAULT_NCOL):
     return result
 
 
+def count_part_max(stripe, weights):
+    """Number of four-row partial sums (rows 4g to 4g+3 of one tile cycle and
+    channel) that equal +2^16, the one value past the 17-bit signed range:
+    four products of -128 x -128."""
+    count = 0
+    for token in range(TOKENS):
+        for frame in range(FRAMES):
+            for line in range(LINES):
+                for colour in range(COLOURS):
+                    vector = [pixel_value(stripe, frame, line, TOKEN_PIXELS * token + index,
+                                          colour) - 128 for index in range(TOKEN_PIXELS)]
+                    if all(value != -128 for value in vector):
+                        continue
+                    for channel in range(CHANNELS):
+                        weight = weights[channel][frame][line][colour]
+                        for group in range(TOKEN_PIXELS // 4):
+                            rows = range(4 * group, 4 * group + 4)
+                            if sum(vector[r] * weight[r] for r in rows) == 1 << 16:
+                                count += 1
+    return count
+
+
 # Drain, statistics and normalization
 
 class Events:
@@ -251,7 +273,7 @@ class Events:
 
     NAMES = ("drain_tie_even", "drain_tie_odd", "drain_sat_high", "drain_sat_low",
              "add_sat_high", "add_sat_low", "zero_d", "norm_tie", "out_tie",
-             "out_sat_high", "out_sat_low", "t_64", "t_255", "j_zero")
+             "out_sat_high", "out_sat_low", "t_64", "t_255", "j_zero", "part_max")
 
     def __init__(self):
         for name in self.NAMES:
@@ -343,6 +365,8 @@ def compute_row(stripe, weights, positional, gamma, beta, shift, eps, events=Non
     """Output channels out[p][o] of one patch row."""
     assert 0 <= shift <= 31 and 0 <= eps < (1 << 32)
     acc = accumulate(stripe, weights, use_numpy)
+    if events is not None:
+        events.part_max += count_part_max(stripe, weights)
     drained = drain(acc, shift, positional, events)
     return [normalize(drained[token], eps, gamma, beta, events) for token in range(TOKENS)]
 
