@@ -396,3 +396,30 @@ default, for flip-flops and the clock tree too, and SLVT is allowed on up to 32%
 of cells. Long paths are fixed in the RTL until placed timing at SS, with scan
 flip-flops, clock gates, OCV and uncertainty, is within 5% of the period
 (-47 ps).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 65d02c5, the last change to ``rtl/``, at N = 4.
+Coverage of the bench on it is 100% of lines and 99.75% of branches, against
+90% for both. From the freeze on, a change to ``rtl/`` needs a reason from a
+report, a review finding or a failing test, named in its commit, and the
+coverage check runs in every CI run.
+
+The outline at the freeze follows "Floorplan" above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Value
+   * - Die
+     - 424.71 x 86.67 um
+   * - Core
+     - 422.55 x 84.51 um, 313 rows of 0.27 um
+   * - Utilization at the floorplan
+     - 53.8%
+   * - SRAMs
+     - eight, upright in one band: six line banks in three facing pairs at
+       the west end, two drain SRAMs at the east end with their pins west

@@ -88,3 +88,31 @@ reason = "each reset pin feeds a two-flop synchronizer in each domain"
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "the registers are 32-bit words, so the byte offset within a word is ignored"
+
+# Outline set at RTL freeze: core 5:1 from 53% starting utilization, 313 rows
+# (specification, section "RTL freeze")
+[[goal]]
+figure = "core_width_um"
+min = 422.54
+max = 422.56
+
+[[goal]]
+figure = "core_height_um"
+min = 84.50
+max = 84.52
+
+[[goal]]
+figure = "die_width_um"
+min = 424.70
+max = 424.72
+
+[[goal]]
+figure = "die_height_um"
+min = 86.66
+max = 86.68
+
+[[goal]]
+figure = "core_aspect"
+value = "core_width_um / core_height_um"
+min = 4.99
+max = 5.01
