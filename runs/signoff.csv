@@ -3,6 +3,7 @@ tpe,bench_row_cycles,65857
 tpe,bench_row_cycles_limit,65859
 tpe,cell_area_um2,8672.56
 tpe,core_area_um2,35709.7
+tpe,core_aspect,5
 tpe,die_area_um2,36809.6
 tpe,excepted_endpoints,1380
 tpe,exceptions,10
