@@ -105,9 +105,14 @@ finish: $(FINAL_DB)
 gds: $(FINAL_GDS) $(ROUTED_PICTURE)
 views: $(FINAL_GDS) $(VIEW_LEF) $(VIEW_LIBS) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_SDC)
 
-# The measurements run whatever the verdict, and the target fails if either fails
+# Our own checks run whatever the sign-off verdict, and the target fails if any fails
+SIGNOFF_FAILED := $(LOG_DIR)/signoff.failed
+
 signoff: gds views
-	rm -f $(LOG_DIR)/signoff.failed
-	$(call run_signoff,,$(LOG_DIR)/signoff.log) || touch $(LOG_DIR)/signoff.failed
-	$(MAKE) measure
-	test ! -e $(LOG_DIR)/signoff.failed
+	rm -f $(SIGNOFF_FAILED)
+	$(call run_signoff,,$(LOG_DIR)/signoff.log) || echo "sign-off command" >> $(SIGNOFF_FAILED)
+	$(MAKE) measure || echo measure >> $(SIGNOFF_FAILED)
+	$(MAKE) scan-flush NETLIST=$(FINAL_NETLIST) || echo scan-flush >> $(SIGNOFF_FAILED)
+	$(MAKE) four-state NETLIST=$(FINAL_NETLIST) || echo four-state >> $(SIGNOFF_FAILED)
+	@if test -e $(SIGNOFF_FAILED); then echo "failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
+	@echo "sign-off command and own checks passed"
