@@ -122,3 +122,14 @@ SRAMs excluded. Records are in this folder.
      - 0
      - 8,673
      - :doc:`r09_clean_signoff`
+   * - r10
+     - fd658c7, 20fa000, 068140e
+     - SIGNOFF PASS, clean checkout
+     - 55,298
+     - +74.4
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 8,673
+     - :doc:`r10_signoff_pass`
