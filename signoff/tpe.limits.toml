@@ -100,3 +100,8 @@ macro_mw.fakeram_256x128 = 2.0
 [[goal]]
 figure = "bench_row_cycles"
 max = 66000
+
+# Outline set at RTL freeze: a 5:1 core from the 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 36810

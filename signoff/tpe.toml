@@ -89,7 +89,8 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "the registers are 32-bit words, so the byte offset within a word is ignored"
 
-# Outline set at RTL freeze: core 5:1 from 53% starting utilization, 313 rows
+# Outline set at RTL freeze: core 5:1 from 53% starting utilization, 313 rows. The die area
+# goal (at most 36,810 um2) is in the limits; these goals hold the sizes themselves.
 # (specification, section "RTL freeze")
 [[goal]]
 figure = "core_width_um"
