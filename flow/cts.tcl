@@ -22,6 +22,205 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Clock gates of one enable
+# Synthesis gives an enable one gate for every seven or so registers, grouped without regard to the
+# links between them. Where registers of one enable shift into one another (the accumulator ring), a
+# shift from one gate's registers into another's sees the skew between the two gates and needs hold
+# buffers. The registers of such a family are dealt to its gates again, one shift chain to a gate,
+# and the gates left without registers are removed.
+proc flop_driver {net} {
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match SDFH* $master]} {
+      return $driver
+    }
+    if {![regexp {^(BUF|INV)} $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+proc find_root {parent item} {
+  while {[dict get $parent $item] ne $item} {
+    set item [dict get $parent $item]
+  }
+  return $item
+}
+
+# The cell or port behind the buffers and inverters of a net, and whether they invert
+proc net_source {net} {
+  set inverted 0
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      return [list [expr {$driver eq "" ? [$net getName] : [$driver getName]}] $inverted]
+    }
+    if {[string match INV* [[$driver getMaster] getName]]} {
+      set inverted [expr {!$inverted}]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  error "net [$net getName] has more than 16 buffers behind it"
+}
+
+set families [dict create]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set key [lmap pin {CLK ENA SE} {net_source [[$inst findITerm $pin] getNet]}]
+    dict lappend families $key $inst
+  }
+}
+set gates_removed 0
+set chains_regrouped 0
+dict for {key gates} $families {
+  if {[llength $gates] < 2} {
+    continue
+  }
+  set flops {}
+  set fanout 0
+  set plain 1
+  foreach gate $gates {
+    set loads [lsearch -all -inline -not [[[$gate findITerm GCLK] getNet] getITerms] [$gate findITerm GCLK]]
+    set fanout [expr {max($fanout, [llength $loads])}]
+    foreach iterm $loads {
+      if {[$iterm getMTerm] ne [[[$iterm getInst] getMaster] findMTerm CLK]
+          || ![string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        set plain 0
+      }
+      lappend flops [$iterm getInst]
+    }
+  }
+  if {!$plain} {
+    puts "clock gates [lindex $key 1 0]: [llength $gates] gates, not only registers below them, left as they are"
+    continue
+  }
+
+  # Shift chains: a register whose D comes from another register of the family through buffers
+  # or inverters only
+  set parent [dict create]
+  foreach flop $flops {
+    dict set parent $flop $flop
+  }
+  set links 0
+  foreach flop $flops {
+    set source [flop_driver [[$flop findITerm D] getNet]]
+    if {$source ne "" && [dict exists $parent $source]} {
+      dict set parent [find_root $parent $flop] [find_root $parent $source]
+      incr links
+    }
+  }
+  if {$links == 0} {
+    continue
+  }
+  set chains [dict create]
+  foreach flop $flops {
+    dict lappend chains [find_root $parent $flop] $flop
+  }
+  set capacity $fanout
+  dict for {root members} $chains {
+    set capacity [expr {max($capacity, [llength $members])}]
+  }
+
+  # Chains packed into groups in the order of their centre, south to north and west to east
+  set keyed {}
+  dict for {root members} $chains {
+    set x 0
+    set y 0
+    foreach flop $members {
+      lassign [$flop getLocation] fx fy
+      incr x $fx
+      incr y $fy
+    }
+    lappend keyed [list [expr {$y / [llength $members]}] [expr {$x / [llength $members]}] $members]
+  }
+  set ordered [lsort -integer -index 1 [lsort -integer -index 0 $keyed]]
+  while 1 {
+    set groups {}
+    set group {}
+    foreach item $ordered {
+      set members [lindex $item 2]
+      if {[llength $group] + [llength $members] > $capacity} {
+        lappend groups $group
+        set group {}
+      }
+      lappend group {*}$members
+    }
+    lappend groups $group
+    if {[llength $groups] <= [llength $gates] || $capacity >= 2 * $fanout} {
+      break
+    }
+    incr capacity
+  }
+  if {[llength $groups] > [llength $gates]} {
+    puts "clock gates [lindex $key 1 0]: [llength $groups] groups for [llength $gates] gates, left as they are"
+    continue
+  }
+  puts "clock gates [lindex $key 1 0]: [llength $flops] registers of [llength $gates] gates in [llength $groups] groups"
+
+  # Each group takes the nearest free gate, which moves to the group's centre
+  set free $gates
+  foreach group $groups {
+    set x 0
+    set y 0
+    foreach flop $group {
+      lassign [$flop getLocation] fx fy
+      incr x $fx
+      incr y $fy
+    }
+    set x [expr {$x / [llength $group]}]
+    set y [expr {$y / [llength $group]}]
+    set best ""
+    set best_distance 1e18
+    foreach gate $free {
+      lassign [$gate getLocation] gx gy
+      set distance [expr {abs($gx - $x) + abs($gy - $y)}]
+      if {$distance < $best_distance} {
+        set best $gate
+        set best_distance $distance
+      }
+    }
+    set free [lsearch -all -inline -not $free $best]
+    $best setLocation $x $y
+    set gated [[$best findITerm GCLK] getNet]
+    foreach flop $group {
+      set pin [$flop findITerm CLK]
+      $pin disconnect
+      $pin connect $gated
+    }
+  }
+  foreach gate $free {
+    set gated [[$gate findITerm GCLK] getNet]
+    odb::dbInst_destroy $gate
+    if {[llength [$gated getITerms]] == 0} {
+      odb::dbNet_destroy $gated
+    }
+    incr gates_removed
+  }
+  dict for {root members} $chains {
+    if {[llength $members] > 1} {
+      incr chains_regrouped
+    }
+  }
+}
+puts "clock gates: $chains_regrouped shift chains regrouped, $gates_removed gates removed"
+detailed_placement
+
 # Trunk of clk
 # From the pin at the middle of the south edge, each level of the trunk splits east and west at mid
 # height, so that every tap sees the same wire and the same cells. The sinks go to the tap of their
@@ -91,9 +290,163 @@ foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
+# Scan chains in the order of the tree
+# A scan link from one leaf of the tree to another sees the skew between them, with no logic in the
+# path, and needs hold buffers. Each chain keeps its registers and its last register, which never
+# is a synchroniser's first stage, and is stitched again with the registers of one gate, and then
+# of one leaf, next to each other, in the order in which the placed chain first reached them.
+proc clock_leaves {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  set leaf $net
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return [list [[$driver findITerm CLK] getNet] $leaf]
+    }
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return [list $leaf $leaf]
+}
+
+set chain_file [open $build_dir/scan_chains.tsv]
+set stitched [dict create]
+while {[gets $chain_file line] >= 0} {
+  if {[string match #* $line]} {
+    continue
+  }
+  lassign [split $line "\t"] chain position name domain
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "scan register $name of chain $chain is not in the design"
+  }
+  dict lappend stitched $chain [list $inst $domain]
+}
+close $chain_file
+
+set out [open $build_dir/scan_chains_cts.tsv w]
+puts $out "# chain\tposition\tinstance\tdomain"
+set cross_before 0
+set cross_after 0
+dict for {chain members} $stitched {
+  set flops [lmap member $members {lindex $member 0}]
+  set domains [dict create]
+  foreach member $members {
+    dict set domains [lindex $member 0] [lindex $member 1]
+  }
+  set chain_in [[[lindex $flops 0] findITerm SI] getNet]
+  set last [lindex $flops end]
+  set leaf_of [dict create]
+  set by_leaf [dict create]
+  set by_upper [dict create]
+  set previous ""
+  foreach flop $flops {
+    lassign [clock_leaves $flop] upper leaf
+    dict set leaf_of $flop [list $upper $leaf]
+    if {$previous ne "" && [lindex [dict get $leaf_of $previous] 1] ne $leaf} {
+      incr cross_before
+    }
+    set previous $flop
+    if {$flop ne $last && $flop ne [lindex $flops 0]} {
+      dict lappend by_leaf $leaf $flop
+      dict lappend by_upper $upper $flop
+    }
+  }
+
+  # Nearest register first on the same leaf, then below the same gate's driver, then anywhere
+  set remaining [lrange $flops 1 end-1]
+  set current [lindex $flops 0]
+  set order [list $current]
+  while {[llength $remaining]} {
+    lassign [dict get $leaf_of $current] upper leaf
+    set candidates {}
+    if {[dict exists $by_leaf $leaf]} {
+      set candidates [dict get $by_leaf $leaf]
+    }
+    if {[llength $candidates] == 0 && [dict exists $by_upper $upper]} {
+      set candidates [dict get $by_upper $upper]
+    }
+    if {[llength $candidates] == 0} {
+      set candidates $remaining
+    }
+    lassign [$current getLocation] x y
+    set best ""
+    set best_distance 1e18
+    foreach flop $candidates {
+      lassign [$flop getLocation] fx fy
+      set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+      if {$distance < $best_distance} {
+        set best $flop
+        set best_distance $distance
+      }
+    }
+    set current $best
+    lappend order $current
+    set remaining [lsearch -all -inline -not -exact $remaining $current]
+    lassign [dict get $leaf_of $current] upper leaf
+    dict set by_leaf $leaf [lsearch -all -inline -not -exact [dict get $by_leaf $leaf] $current]
+    dict set by_upper $upper [lsearch -all -inline -not -exact [dict get $by_upper $upper] $current]
+  }
+  lappend order $last
+
+  set previous_net $chain_in
+  set previous_leaf ""
+  set position 0
+  foreach flop $order {
+    set si [$flop findITerm SI]
+    $si disconnect
+    $si connect $previous_net
+    set previous_net [[$flop findITerm QN] getNet]
+    set leaf [lindex [clock_leaves $flop] 1]
+    if {$previous_leaf ne "" && $previous_leaf ne $leaf} {
+      incr cross_after
+    }
+    set previous_leaf $leaf
+    puts $out [join [list $chain $position [$flop getName] [dict get $domains $flop]] "\t"]
+    incr position
+  }
+}
+close $out
+puts "scan chains: links between leaves $cross_before before, $cross_after after"
+
+# Buffers that drove only scan links before are left without loads
+set removed 1
+set dangling 0
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV)} $master] || [string match clk* [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || ([llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0)} {
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr dangling
+      set removed 1
+    }
+  }
+}
+puts "scan chains: $dangling buffers without loads removed"
+
 # SRAM clocks onto the register tree
-# Each SRAM gets a strong buffer of its own beside its clock pin (the pin is 25 fF), fed from the
-# input of the nearest leaf buffer, so it is clocked at the depth of the registers around it.
+# Each SRAM gets a strong buffer of its own beside the nearest leaf buffer of the free-running tree,
+# fed from that leaf's input, so it is clocked at the depth of the registers around it. The buffer
+# drives the long wire to the SRAM's clock pin (25 fF), which the leaf's driver would not carry well.
+# An SRAM further than cts_sram_far from any leaf is fed one level higher, which its wire makes up.
 set leaves {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -101,6 +454,9 @@ foreach inst [$block getInsts] {
     continue
   }
   set output [[$inst findITerm Y] getNet]
+  if {[lindex [net_source [[$inst findITerm A] getNet]] 0] ne "clk"} {
+    continue
+  }
   foreach iterm [$output getITerms] {
     if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
       lappend leaves $inst
@@ -128,12 +484,20 @@ foreach sram $srams {
   set name clk_sram_$index
   incr index
   set buffer [odb::dbInst_create $block [$db findMaster $cts_sram_cell] $name]
-  set sram_box [$sram getBBox]
-  set side [expr {$pin_x < ([$sram_box xMin] + [$sram_box xMax]) / 2 ? -1 : 1}]
-  $buffer setLocation [expr {$pin_x + $side * round(1.0 * $dbu)}] $pin_y
+  lassign [$nearest getLocation] leaf_x leaf_y
+  $buffer setLocation $leaf_x [expr {$leaf_y + ($leaf_y > $pin_y ? -1 : 1) * round(1.0 * $dbu)}]
   $buffer setPlacementStatus PLACED
   $buffer setSourceType TIMING
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  set feed [[$nearest findITerm A] getNet]
+  if {$best > $cts_sram_far * $dbu} {
+    foreach iterm [$feed getITerms] {
+      set driver [$iterm getInst]
+      if {[$iterm isOutputSignal] && ![string match clk_trunk_* [$driver getName]]} {
+        set feed [[$driver findITerm A] getNet]
+      }
+    }
+  }
+  [$buffer findITerm A] connect $feed
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
@@ -152,8 +516,9 @@ estimate_parasitics -placement
 set report_name 4_1_cts_before_repair
 source flow/route_report.tcl
 
+repair_design
 repair_timing -setup -setup_margin $repair_setup_margin
-repair_timing -hold -hold_margin $repair_hold_margin
+repair_hold $repair_hold_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

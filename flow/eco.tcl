@@ -38,7 +38,7 @@ while {$rounds < $eco_rounds
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_cell_moves
-  repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
+  repair_hold $eco_hold_margin -skip_cell_moves
   set locked {}
   foreach inst [$block getInsts] {
     if {[dict exists $before $inst] && [dict get $before $inst] eq [[$inst getMaster] getName]} {

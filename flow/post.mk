@@ -17,8 +17,11 @@ FINAL_SPEF      := $(BUILD_DIR)/final_slow.spef $(BUILD_DIR)/final_fast.spef
 FINAL_GDS       := $(BUILD_DIR)/final.gds
 ROUTED_PICTURE  := $(BUILD_DIR)/routed.png
 
-$(eval $(call layout_stage,4_1_cts,$(call stage_files,4_1_cts),flow/cts.tcl,\
-	$(DETAIL_PLACE_DB) $(ROUTE_TIMING_FILES)))
+# The clock tree stage stitches the chains again in the order of the tree
+CTS_SCAN_CHAINS := $(BUILD_DIR)/scan_chains_cts.tsv
+
+$(eval $(call layout_stage,4_1_cts,$(call stage_files,4_1_cts) $(CTS_SCAN_CHAINS),flow/cts.tcl,\
+	$(DETAIL_PLACE_DB) $(SCAN_CHAINS) $(ROUTE_TIMING_FILES)))
 $(eval $(call layout_stage,5_1_route_global,$(call stage_files,5_1_route_global) $(ROUTE_GUIDES),\
 	flow/route_global.tcl,$(CTS_DB) $(ROUTE_TIMING_FILES)))
 $(eval $(call layout_stage,5_2_route_detail,$(call stage_files,5_2_route_detail),flow/route_detail.tcl,\

@@ -30,3 +30,11 @@ set_routing_layers -signal $route_signal_min-$route_signal_max -clock $route_clo
 proc free_test_controls {} {
   unset_case_analysis [get_ports {scan_en scan_mode}]
 }
+
+# Hold repair alone takes the kit's hold cells, so that no port buffer or setup repair picks a delay cell
+proc repair_hold {margin args} {
+  global hold_cells
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $margin {*}$args
+  set_dont_use $hold_cells
+}

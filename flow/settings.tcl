@@ -35,7 +35,12 @@ set tap_master TAPCELL_ASAP7_75t_L
 
 # RVT is read only for the port driver that the SDC names. SDFH stays usable so that repairs can
 # upsize a scan flop whose QN drives a long wire (prod_q into the adder tree).
+# The weak xp and x1p drives stay out as in synthesis, so that repairs choose from the cells that the
+# netlist was timed with, and no net gets a driver of under one unit on the long wires of this outline.
+# The kit's hold cells carry xp67 in their names but are delay cells. Hold repair alone takes them,
+# in LVT only, since an SLVT delay cell gives less delay for more leakage.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4* SDFL* ICG*}
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Floorplan
 set fp_utilisation 0.53
@@ -131,6 +136,7 @@ set cts_trunk_cell BUFx16f_ASAP7_75t_L
 set cts_buffer_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_cell BUFx16f_ASAP7_75t_L
 set cts_sram_cell BUFx12f_ASAP7_75t_L
+set cts_sram_far 15.0
 set cts_cluster_size 20
 set cts_cluster_diameter 40
 set cts_wire_layer M5

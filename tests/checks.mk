@@ -3,7 +3,7 @@
 include tools/sim_tools.mk
 
 CHECK_DIR       ?= $(BUILD_DIR)/checks
-SCAN_CHAIN_FILE ?= $(BUILD_DIR)/scan_chains.tsv
+SCAN_CHAIN_FILE ?= $(BUILD_DIR)/scan_chains_cts.tsv
 NETLIST_CHECKS  := tests/netlist/netlist_checks.py
 SCAN_FLUSH_DIR  := $(CHECK_DIR)/scan_flush
 FOUR_STATE_DIR  := $(CHECK_DIR)/four_state
