@@ -33,6 +33,7 @@ include flow/synth.mk
 include flow/pnr.mk
 include flow/post.mk
 include tests/checks.mk
+include flow/release.mk
 
 # Layout stages, named by flow/pnr.mk where it sets them
 GLOBAL_PLACE_DB ?= $(BUILD_DIR)/3_2_place_gp.odb

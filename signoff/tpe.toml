@@ -117,3 +117,53 @@ figure = "core_aspect"
 value = "core_width_um / core_height_um"
 min = 4.99
 max = 5.01
+
+# Planted faults: own checks
+[[fault]]
+name = "slice_register_moved"
+build = "python3 tests/faults/move_slice_register.py build/tpe/final.def build/tpe/slices.tsv"
+command = "make measure-slices"
+says = "1 over, 0 not FIXED, 0 missing: FAIL"
+needs = ["build/tpe/final.def"]
+
+[[fault]]
+name = "inverters_and_scan_flops_slvt"
+build = "python3 tests/faults/swap_masters.py build/tpe/final.def INVx1_ASAP7_75t_L=INVx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_L=SDFHx1_ASAP7_75t_SL"
+command = "make measure-slvt"
+says = "limit 32 %: FAIL"
+needs = ["build/tpe/final.def"]
+
+[[fault]]
+name = "small_buffers_upsized"
+build = "python3 tests/faults/swap_masters.py build/tpe/final.def BUFx2_ASAP7_75t_L=BUFx16f_ASAP7_75t_L BUFx4_ASAP7_75t_L=BUFx16f_ASAP7_75t_L"
+command = "make measure-utilisation"
+says = "limit 60 %: FAIL"
+needs = ["build/tpe/final.def"]
+
+[[fault]]
+name = "register_off_clock_tree"
+build = "python3 tests/faults/reclock_register.py build/tpe/final.def"
+command = "make measure-clock CLOCK_CORNERS=slow"
+says = "clock tree: FAIL"
+needs = ["build/tpe/final.def", "build/tpe/final_slow.spef"]
+
+[[fault]]
+name = "line_bank_turned"
+build = "python3 tests/faults/turn_sram.py build/tpe/3_4_place_dp.def"
+command = "make check-floorplan-built"
+says = "frame 0 bank 0 is N, FN (mirrored, pins east) wanted"
+needs = ["build/tpe/3_4_place_dp.def"]
+
+[[fault]]
+name = "scan_flop_skipped"
+build = "python3 tests/faults/skip_scan_flop.py build/tpe/final.v"
+command = "make scan-flush NETLIST=build/tpe/final.v"
+says = "scan flush FAIL"
+needs = ["build/tpe/final.v"]
+
+[[fault]]
+name = "tok_tvalid_buffer_open"
+build = "python3 tests/faults/open_output_buffer.py build/tpe/final.v tok_tvalid"
+command = "make four-state NETLIST=build/tpe/final.v"
+says = "tok_tvalid: FAIL"
+needs = ["build/tpe/final.v"]

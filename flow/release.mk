@@ -1,0 +1,130 @@
+# Release: the whole build, the sign-off command with its release bars, then our own checks
+
+RELEASE_DIR      = $(BUILD_DIR)/release
+RELEASE_SUMMARY  = $(BUILD_DIR)/reports/release.txt
+RELEASE_DRY     := $(findstring n,$(firstword -$(MAKEFLAGS)))
+
+# Our checks on the files already built. They have no prerequisites, so that a planted fault is
+# judged as it stands and no layout stage is redone.
+CLOCK_CORNERS ?= slow fast
+CLOCK_TARGETS := $(addprefix measure-clock-,slow fast)
+
+.PHONY: measure-built measure-slices measure-slvt measure-utilisation measure-clock $(CLOCK_TARGETS) \
+	check-floorplan-built
+
+measure-built: measure-slices measure-slvt measure-utilisation measure-clock
+
+measure-slices:
+	mkdir -p $(MEASURE_DIR)
+	$(PYTHON) scripts/slice_distance.py --def $(FINAL_DEF) --slots $(SLICE_SLOTS) --settings $(PNR_SETTINGS) \
+		| tee $(MEASURE_DIR)/slice_distance.txt
+
+measure-slvt:
+	mkdir -p $(MEASURE_DIR)
+	$(PYTHON) scripts/slvt_share.py --def $(FINAL_DEF) --settings $(PNR_SETTINGS) | tee $(MEASURE_DIR)/slvt_share.txt
+
+measure-utilisation:
+	mkdir -p $(MEASURE_DIR)
+	$(PYTHON) scripts/utilisation.py --def $(FINAL_DEF) --settings $(PNR_SETTINGS) | tee $(MEASURE_DIR)/utilisation.txt
+
+measure-clock: $(addprefix measure-clock-,$(CLOCK_CORNERS))
+
+$(CLOCK_TARGETS): measure-clock-%:
+	mkdir -p $(MEASURE_DIR)
+	$(call run_layout,scripts/clock_tree.tcl,$(MEASURE_DIR)/clock_tree_$*.log,$(call CLOCK_ENV,$*)) \
+		|| { grep -E '^(clock|  )' $(MEASURE_DIR)/clock_tree_$*.log; exit 1; }
+	grep -E '^(clock|  )' $(MEASURE_DIR)/clock_tree_$*.log
+	@echo "clock tree at $*: PASS"
+
+check-floorplan-built:
+	mkdir -p $(BUILD_DIR)/reports
+	$(PYTHON) flow/check_floorplan.py --def $(PLACED_DEF) --settings $(PNR_SETTINGS) | tee $(FLOORPLAN_CHECK).tmp
+	mv $(FLOORPLAN_CHECK).tmp $(FLOORPLAN_CHECK)
+
+# The Liberty models against the routed block, and the chain file with the checks of the chain trace
+# and the hand-off SDC on their bad cases
+.PHONY: release-model-compare release-scan-chains
+release-model-compare: model-compare
+
+release-scan-chains: $(SCAN_CHAIN_VIEW) views-cases
+
+# Release steps in order. Each writes its output to $(RELEASE_DIR)/STEP.log and its verdict lines
+# to verdicts.txt. release-checks runs our checks alone, on a build that is already there.
+RELEASE_CHECKS   := measure-built scan-flush four-state check-floorplan-built release-model-compare \
+	release-scan-chains
+RELEASE_NETLIST_STEPS := scan-flush four-state
+RELEASE_VERDICTS := ^(SIGNOFF |slice distance:|SLVT share:|utilisation:|clock tree at|scan flush|four-state check|check_floorplan:|scan chains:|[0-9]+ differences over)
+
+.PHONY: release release-ready release-steps release-checks release-build release-signoff release-summary
+
+release-steps: RELEASE_RUN = release-build release-signoff $(RELEASE_CHECKS)
+release-checks: RELEASE_RUN = $(RELEASE_CHECKS)
+
+# A dry run (make -n) goes through every step without writing a log
+release-steps release-checks:
+	@$(if $(RELEASE_DRY),,mkdir -p $(RELEASE_DIR); rm -f $(RELEASE_DIR)/failed $(RELEASE_DIR)/verdicts.txt;) for step in $(RELEASE_RUN); do \
+		log=$(if $(RELEASE_DRY),/dev/null,$(RELEASE_DIR)/$$step.log); \
+		verdicts=$(if $(RELEASE_DRY),/dev/null,$(RELEASE_DIR)/verdicts.txt); \
+		echo "=== release step $$step"; start=$$(date +%s); \
+		netlist=; case " $(RELEASE_NETLIST_STEPS) " in *" $$step "*) netlist=NETLIST=$(FINAL_NETLIST);; esac; \
+		if $(MAKE) --no-print-directory $$step $$netlist 2>&1 | tee $$log; then \
+			echo "$$step: passed in $$(( $$(date +%s) - start )) s" >> $$verdicts; \
+			grep -E '$(RELEASE_VERDICTS)' $$log | sed 's/^/    /' >> $$verdicts || true; \
+			continue; \
+		fi; \
+		echo "$$step: FAILED after $$(( $$(date +%s) - start )) s" >> $$verdicts; \
+		echo "$$step" > $(if $(RELEASE_DRY),/dev/null,$(RELEASE_DIR)/failed); \
+		echo "=== release stopped: $$step failed"; \
+		if [ $$step = release-signoff ]; then grep -E '^(FAIL|ERROR) |^ +fail |^SIGNOFF ' $$log || true; \
+		else tail -n 30 $$log; fi; \
+		exit 1; \
+	done
+
+release-build: gds views
+
+# Nothing may be open in a release, so only a plain PASS will do. The sign-off command starts
+# without our make flags, because the faults that it plants run make again.
+release-signoff:
+	unset MAKEFLAGS MFLAGS MAKELEVEL; $(call run_signoff,--release -j $(SIGNOFF_JOBS),$(LOG_DIR)/signoff_release.log)
+	grep '^SIGNOFF ' $(LOG_DIR)/signoff_release.log | tail -n 1 | grep -q '^SIGNOFF PASS '
+
+# A release starts from a committed tree and an empty build folder
+release-ready:
+	@test -z "$$(git status --porcelain)" \
+		|| { echo "release refused: the work tree is not clean"; git status --short | head -n 20; exit 1; }
+	@test -z "$$(ls -A $(BUILD_DIR) 2>/dev/null)" \
+		|| { echo "release refused: $(BUILD_DIR) is not empty, and a release builds from nothing"; exit 1; }
+	mkdir -p $(RELEASE_DIR) $(dir $(RELEASE_SUMMARY))
+	git rev-parse HEAD > $(RELEASE_DIR)/commit
+
+# The peak memory is GNU time's maximum resident set, which is that of the largest single process
+# of the run, not the sum of the processes that run at once.
+RELEASE_TIMER = $(if $(RELEASE_DRY),,/usr/bin/time -v -o $(RELEASE_DIR)/time.txt)
+
+release: release-ready
+	$(RELEASE_TIMER) $(MAKE) --no-print-directory release-steps || true
+	$(MAKE) --no-print-directory release-summary
+
+release-summary:
+	@wall=$$(sed -n 's/^\s*Elapsed (wall clock) time ([^)]*): //p' $(RELEASE_DIR)/time.txt || true); \
+	peak=$$(sed -n 's/^\s*Maximum resident set size (kbytes): //p' $(RELEASE_DIR)/time.txt || true); \
+	memory="not measured"; if [ -n "$$peak" ]; then memory="$$((peak / 1024)) MB"; fi; \
+	clean=yes; test -z "$$(git status --porcelain)" || clean=no; \
+	failed=$$(cat $(RELEASE_DIR)/failed 2>/dev/null || true); \
+	verdict="RELEASE PASS"; \
+	if [ -n "$$failed" ]; then verdict="RELEASE FAIL at $$failed"; \
+	elif [ $$clean = no ]; then verdict="RELEASE FAIL, the work tree changed during the run"; \
+	elif [ -z "$$wall" ] || [ -z "$$peak" ]; then verdict="RELEASE FAIL, no time report"; fi; \
+	{ \
+		echo "tpe release"; \
+		echo "commit: $$(cat $(RELEASE_DIR)/commit), work tree clean at the start and" \
+			"$$([ $$clean = yes ] && echo "at the end" || echo "changed by the end")"; \
+		echo "wall time: $${wall:-not measured} (m:ss or h:mm:ss)"; \
+		echo "peak memory: $$memory, the largest single process" \
+			"(maximum resident set from /usr/bin/time -v of the whole run)"; \
+		echo "steps:"; \
+		sed 's/^/  /' $(RELEASE_DIR)/verdicts.txt 2>/dev/null || echo "  none ran"; \
+		echo "$$verdict"; \
+	} > $(RELEASE_SUMMARY); \
+	cat $(RELEASE_SUMMARY); \
+	test "$$verdict" = "RELEASE PASS"
