@@ -62,6 +62,92 @@ $(VIEW_DIR)/tpe_%.lib: $(FINAL_DB) $(FINAL_SPEF) $(VIEW_SDC) flow/views.tcl
 	mkdir -p $(VIEW_DIR)
 	$(call run_layout,flow/views.tcl,$(LOG_DIR)/views_$*.log,VIEW=$* VIEW_SDC=$(VIEW_SDC))
 
+# Hand-off SDC of each mode at each corner, for timing the block from its netlist and SPEF. The
+# budget helper's reference register is written as its clock arrival, so the files read without
+# the sign-off install. OpenSTA writes them because sign-off times in OpenSTA, and the router's
+# timer picks another reference register and reads an output delay's reference at the other
+# side. Each file is then timed alone and must give every port the slack of its mode's own
+# constraints.
+STA ?= sta
+HANDOFF_DIR       := $(VIEW_DIR)/handoff
+HANDOFF_CASES     := func_slow func_fast shift_slow shift_fast
+HANDOFF_SDC       := $(HANDOFF_CASES:%=$(HANDOFF_DIR)/%.sdc)
+HANDOFF_CHECK_DIR := $(BUILD_DIR)/reports/handoff
+HANDOFF_REPORT    := $(BUILD_DIR)/reports/handoff_sdc.txt
+
+# $(1) script, $(2) log, $(3) more environment words
+define run_sta
+mkdir -p $(LOG_DIR)
+$(3) BUILD_DIR=$(BUILD_DIR) $(STA) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1 \
+	|| { grep '^Error' $(2); exit 1; }
+endef
+
+# Passes only where grep reads the file and finds no source, install path or helper call
+check_handoff_sdc = status=0; \
+	grep -nE '/opt/signoff|(^|[[;{])[[:space:]]*source[[:space:]]|at_mean_arrival|mean_clock_arrival|reference_pin' \
+	$(1) || status=$$?; test $$status -eq 1 || { echo "$(1) needs the sign-off install or is unreadable"; exit 1; }
+
+handoff_env = HANDOFF_CASE=$(1) HANDOFF_SDC=$(2) HANDOFF_FIGURES=$(HANDOFF_CHECK_DIR)/$(1).figures \
+	HANDOFF_REPORT=$(HANDOFF_CHECK_DIR)/$(1).txt MODE_SDC=$(if $(filter func_%,$(1)),$(FUNC_SDC),$(SHIFT_SDC))
+
+$(HANDOFF_DIR)/%.sdc: $(FINAL_NETLIST) $(FINAL_SPEF) $(SDC_FILES) flow/handoff_sdc.tcl
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_CHECK_DIR)
+	$(call run_sta,flow/handoff_sdc.tcl,$(LOG_DIR)/handoff_$*.log,HANDOFF_STEP=write $(call handoff_env,$*,$@.tmp))
+	$(call check_handoff_sdc,$@.tmp)
+	$(call run_sta,flow/handoff_sdc.tcl,$(LOG_DIR)/handoff_$*_check.log,HANDOFF_STEP=check $(call handoff_env,$*,$@.tmp))
+	mv $@.tmp $@
+
+$(HANDOFF_REPORT): $(HANDOFF_SDC)
+	cat $(HANDOFF_CASES:%=$(HANDOFF_CHECK_DIR)/%.txt) | tee $@
+
+# Scan chains for test pattern generation, traced in the final DEF, as the order can change after
+# the stitch
+SCAN_CHAIN_VIEW := $(VIEW_DIR)/scan_chains.tsv
+
+$(SCAN_CHAIN_VIEW): $(FINAL_DEF) scripts/scan_chains.py $(PNR_SETTINGS)
+	mkdir -p $(VIEW_DIR)
+	$(PYTHON) scripts/scan_chains.py --def $(FINAL_DEF) --settings $(PNR_SETTINGS) --out $@
+
+# Liberty models against the routed block under the hand-off SDC of func mode, a session for each
+# subject and corner
+MODEL_COMPARE_DIR    := $(BUILD_DIR)/reports/model_compare
+MODEL_COMPARE_REPORT := $(BUILD_DIR)/reports/model_compare.txt
+
+model_compare_env = MODEL_COMPARE_DIR=$(MODEL_COMPARE_DIR) MODEL_COMPARE_REPORT=$(MODEL_COMPARE_REPORT) \
+	MODEL_STEP=$(1) MODEL_SUBJECT=$(2) MODEL_CORNER=$(3) MODEL_SDC=$(HANDOFF_DIR)/func_$(3).sdc
+
+model-compare: $(VIEW_LIBS) $(HANDOFF_DIR)/func_slow.sdc $(HANDOFF_DIR)/func_fast.sdc
+	rm -rf $(MODEL_COMPARE_DIR) $(MODEL_COMPARE_REPORT)
+	mkdir -p $(MODEL_COMPARE_DIR)
+	$(call run_layout,scripts/model_compare.tcl,$(MODEL_COMPARE_DIR)/model_slow.log,\
+		$(call model_compare_env,time,model,slow)) || { grep '^Error' $(MODEL_COMPARE_DIR)/model_slow.log; exit 1; }
+	$(call run_layout,scripts/model_compare.tcl,$(MODEL_COMPARE_DIR)/block_slow.log,\
+		$(call model_compare_env,time,block,slow)) || { grep '^Error' $(MODEL_COMPARE_DIR)/block_slow.log; exit 1; }
+	$(call run_layout,scripts/model_compare.tcl,$(MODEL_COMPARE_DIR)/model_fast.log,\
+		$(call model_compare_env,time,model,fast)) || { grep '^Error' $(MODEL_COMPARE_DIR)/model_fast.log; exit 1; }
+	$(call run_layout,scripts/model_compare.tcl,$(MODEL_COMPARE_DIR)/block_fast.log,\
+		$(call model_compare_env,time,block,fast)) || { grep '^Error' $(MODEL_COMPARE_DIR)/block_fast.log; exit 1; }
+	$(call run_layout,scripts/model_compare.tcl,$(MODEL_COMPARE_DIR)/table.log,\
+		$(call model_compare_env,table)) || { grep '^Error' $(MODEL_COMPARE_DIR)/table.log; exit 1; }
+	cat $(MODEL_COMPARE_REPORT)
+
+# The chain trace and the hand-off check must fail on their hand-made bad cases
+VIEW_CASES    := tests/cases/views
+VIEW_CASE_DIR := $(BUILD_DIR)/reports/view_cases
+
+views-cases:
+	rm -rf $(VIEW_CASE_DIR)
+	mkdir -p $(VIEW_CASE_DIR)
+	! $(PYTHON) scripts/scan_chains.py --def $(VIEW_CASES)/bad_chains.def --settings $(PNR_SETTINGS) \
+		--out $(VIEW_CASE_DIR)/bad_chains.tsv > $(VIEW_CASE_DIR)/scan_chains.txt
+	grep -q "chain 0 does not reach scan_out\[0\]" $(VIEW_CASE_DIR)/scan_chains.txt
+	grep -q "chain 1 reaches a1 a second time" $(VIEW_CASE_DIR)/scan_chains.txt
+	test ! -e $(VIEW_CASE_DIR)/bad_chains.tsv
+	( $(call check_handoff_sdc,$(VIEW_CASES)/bad_handoff.sdc) ) > $(VIEW_CASE_DIR)/handoff.txt && exit 1 || true
+	grep -q "/opt/signoff" $(VIEW_CASE_DIR)/handoff.txt
+	grep -q "at_mean_arrival" $(VIEW_CASE_DIR)/handoff.txt
+	@echo "the chain trace and the hand-off check failed on their bad cases, as they should"
+
 # Our own measurements of the finished block. Each prints its figure and PASS or FAIL.
 MEASURE_DIR := $(BUILD_DIR)/reports/measure
 
@@ -100,13 +186,14 @@ measure-cases:
 	@echo "every measurement failed on its bad case, as it should"
 
 # Sign-off: the whole build from its sources, then the sign-off command and our measurements
-.PHONY: cts route eco finish gds views measure measure-cases signoff
+.PHONY: cts route eco finish gds views model-compare views-cases measure measure-cases signoff
 cts: $(CTS_DB)
 route: $(DETAIL_ROUTE_DB)
 eco: $(ECO_DB)
 finish: $(FINAL_DB)
 gds: $(FINAL_GDS) $(ROUTED_PICTURE)
-views: $(FINAL_GDS) $(VIEW_LEF) $(VIEW_LIBS) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_SDC)
+views: $(FINAL_GDS) $(VIEW_LEF) $(VIEW_LIBS) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_SDC) $(HANDOFF_SDC) \
+	$(HANDOFF_REPORT) $(SCAN_CHAIN_VIEW)
 
 # Our own checks run whatever the sign-off verdict, and the target fails if any fails
 SIGNOFF_FAILED := $(LOG_DIR)/signoff.failed
