@@ -86,13 +86,14 @@ clean:
 
 FORCE:
 
-# Continuous integration: function sign-off, the flow through placement,
-# equivalence, the early constraint checks and the floorplan checks. Every
-# step runs, and the summary line counts them.
+# Continuous integration: function sign-off, the drain SRAM access check,
+# the flow through placement, equivalence, the early constraint checks and
+# the floorplan checks. Every step runs, and the summary line counts them.
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 4
 CI_DIR       := $(BUILD_DIR)/ci
-CI_STEPS     := tools-check ci-lock ci-function ci-flow-steps ci-early ci-floorplan-cases ci-model ci-ncol
+CI_STEPS     := tools-check ci-lock ci-function ci-drain-access ci-flow-steps ci-early ci-floorplan-cases \
+	ci-model ci-ncol
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -111,6 +112,8 @@ ci-lock:
 ci-function:
 	$(SIGNOFF) run signoff/tpe.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 		--out $(CI_DIR)/function
+
+ci-drain-access: drain-access
 
 ci-flow-steps: ci-flow
 

@@ -397,6 +397,8 @@ Drain SRAM accesses
 
 Five kinds of access share the two single-port drain SRAMs. The plan gives the
 word map. The engine orders them as follows, so no two ever meet in one cycle.
+A testbench assertion checks this for each drain SRAM in the RTL runs of
+``make drain-access``.
 
 .. list-table::
    :header-rows: 1

@@ -204,5 +204,6 @@ signoff: gds views
 	$(MAKE) measure || echo measure >> $(SIGNOFF_FAILED)
 	$(MAKE) scan-flush NETLIST=$(FINAL_NETLIST) || echo scan-flush >> $(SIGNOFF_FAILED)
 	$(MAKE) four-state NETLIST=$(FINAL_NETLIST) || echo four-state >> $(SIGNOFF_FAILED)
+	$(MAKE) drain-access || echo drain-access >> $(SIGNOFF_FAILED)
 	@if test -e $(SIGNOFF_FAILED); then echo "failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 	@echo "sign-off command and own checks passed"

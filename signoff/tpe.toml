@@ -167,3 +167,10 @@ build = "python3 tests/faults/open_output_buffer.py build/tpe/final.v tok_tvalid
 command = "make four-state NETLIST=build/tpe/final.v"
 says = "tok_tvalid: FAIL"
 needs = ["build/tpe/final.v"]
+
+# Planted faults: bench assertion
+[[fault]]
+name = "norm_on_drain_window"
+patch = "tests/faults/norm_on_drain_window.patch"
+command = "make drain-access"
+says = "drain SRAM 1: result write, normalization read in one cycle"
