@@ -48,6 +48,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--prefix", default="hold", help="name prefix of the cells that hold repair adds")
+    parser.add_argument("--delay-cells", default=r"HB\d", help="master name pattern of the kit's hold cells")
     parser.add_argument("--ring", default=r"ring_q", help="register name pattern of the accumulator ring")
     args = parser.parse_args()
 
@@ -56,15 +57,18 @@ def main():
     loads = collections.defaultdict(list)
     for name, (master, pins) in instances.items():
         for pin, nets in pins.items():
-            for net in nets:
+            for index, net in enumerate(nets):
                 if pin in OUTPUT_PINS:
                     drivers[net] = (name, pin)
                 else:
-                    loads[net].append((name, pin))
+                    label = pin if len(nets) == 1 else f"{pin}[{len(nets) - 1 - index}]"
+                    loads[net].append((name, label))
 
-    holds = {name for name in instances if name.startswith(args.prefix)}
+    # Hold repair also resizes port buffers into delay cells, which keep their own names
+    holds = {name for name, (master, _) in instances.items()
+             if name.startswith(args.prefix) or re.match(args.delay_cells, master)}
     if not holds:
-        print(f"hold cells: none named {args.prefix}*")
+        print(f"hold cells: none named {args.prefix}* or of a delay cell master")
     by_master = collections.Counter(instances[name][0] for name in holds)
 
     def is_hold(name):
