@@ -14,6 +14,11 @@ Views
 ``make views`` builds every view from a clean checkout (``make signoff`` also
 runs the sign-off command on them). All paths are under ``build/tpe/``.
 
+The block is timed in two ways. Its own timing, flat or alone, uses the
+netlist, the parasitics of one corner and the hand-off constraints of the mode
+at that corner. The top's timing uses the Liberty models, and the top places
+the block by its LEF.
+
 .. list-table::
    :header-rows: 1
    :widths: 35 65
@@ -25,20 +30,87 @@ runs the sign-off command on them). All paths are under ``build/tpe/``.
    * - ``views/tpe.lef``
      - Abstract with pins, M1 to M9 obstructed over the whole block
    * - ``views/tpe_slow.lib``, ``views/tpe_fast.lib``
-     - Timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), each written
-       in a session of its own from the routed block and its parasitics
+     - Timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C) for the top's
+       timing, each written in a session of its own from the routed block and
+       its parasitics
    * - ``final.v``
      - Netlist after scan, clock tree and repair
    * - ``final_slow.spef``, ``final_fast.spef``
      - Extracted parasitics of the routed block
+   * - ``views/handoff/func_slow.sdc``, ``func_fast.sdc``,
+       ``shift_slow.sdc``, ``shift_fast.sdc``
+     - Hand-off constraints of each mode at each corner, for the block's own
+       timing with ``final.v`` and the SPEF of the same corner
+   * - ``views/scan_chains.tsv``
+     - Order, clock and polarity of every scan chain (see Test)
    * - ``views/constraints/func.sdc``, ``shift.sdc``
-     - Constraints of the two modes, without ``set_driving_cell``
+     - The project's constraints without ``set_driving_cell``, from which the
+       timing models are written. They call the budget helper of the sign-off
+       install and are not for hand-off.
    * - ``flow/slices.tcl``
      - Slice script that places the array and unfold registers
 
 The timing models are written from constraints without a driving cell, since
 write_timing_model would otherwise count the port driver into every arc and
 show the top a better hold than flat timing does.
+
+The project's constraints count each port budget from the mean clock arrival
+at the registers. A helper of the sign-off install picks the register whose
+clock arrival is nearest the mean and names its clock pin as the reference of
+every port delay. The hand-off files write that register's arrival as a
+number instead. Its late arrival is added to each ``-max`` input delay and
+taken from each ``-max`` output delay, and its early arrival is used in the
+same way for ``-min``. For example, the 375 ps pixel budget at SS becomes an
+input delay of 735.79 ps, as the reference register's late arrival is 360.79
+ps. The arrivals differ between corners, so each file holds for its own corner
+only, and a session that reads one must load exactly that corner. The files
+source nothing and need only the kit's Liberty, ``final.v`` and the SPEF. The
+header of each names its reference registers and their arrivals.
+
+``flow/handoff_sdc.tcl`` writes the files in OpenSTA, the timer of the
+sign-off command. The router's timer picked another reference register and
+took an output delay's reference arrival at the opposite side, so its figures
+differ from sign-off's. Each file is then read alone in a new session, and the
+rule fails unless every port's worst setup and hold slack equals that of the
+mode's own constraints within 0.01 ps. The rule also fails if a file sources
+anything or names the install, its helper or a reference pin, and
+``make views-cases`` shows that check failing on a hand-made file. On the
+routed block of 068140e the four files gave the figures below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 24 24 24
+
+   * - Mode
+     - Corner
+     - Worst setup slack
+     - Worst hold slack
+     - Largest gap at a port
+   * - func
+     - SS
+     - 67.37 ps
+     - 25.85 ps
+     - 0.000 ps
+   * - func
+     - FF
+     - 286.01 ps
+     - 9.26 ps
+     - 0.001 ps
+   * - shift
+     - SS
+     - 317.59 ps
+     - 28.07 ps
+     - 0.000 ps
+   * - shift
+     - FF
+     - 592.74 ps
+     - 9.42 ps
+     - 0.000 ps
+
+Each of the 437 ports had the same worst setup and hold slack with the
+hand-off file as with the mode's own constraints. These figures rest on the
+flow's SPEF, whereas the sign-off command extracts its own parasitics, so the
+worst FF hold slack reads 9.26 ps here and 8.2 ps at sign-off.
 
 Placement and routing
 ---------------------
@@ -96,16 +168,295 @@ timing of the chip can read hold inside a block a few picoseconds worse than
 the block alone, so a top that changes the clock arrival at the block's pins
 should rerun flat timing rather than rely on the models.
 
+``make model-compare`` (``scripts/model_compare.tcl``) times one instance of
+each timing model, and the routed block itself from ``final.v`` and the SPEF
+of the corner, in a session for each. Both are under the hand-off constraints
+of func mode at that corner. It writes ``reports/model_compare.txt`` and fails
+if any figure is missing. For an input it gives setup and hold, and for an
+output the latest and earliest clock-to-output, each in ps from the clock edge
+at the block's clock pin, as a Liberty model states them. The table below came
+from the routed block of 068140e and its models. The model and the block agree
+within 0.6 ps on every figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 24 12 12 12 12
+
+   * - Interface
+     - Port
+     - Figure
+     - Model, SS
+     - Block, SS
+     - Model, FF
+     - Block, FF
+   * - pixel
+     - ``pix_tvalid``
+     - Setup
+     - 57.98
+     - 58.08
+     - 17.84
+     - 17.93
+   * - pixel
+     - ``pix_tvalid``
+     - Hold
+     - 217.65
+     - 217.27
+     - 137.37
+     - 137.22
+   * - pixel
+     - ``pix_tready``
+     - Clock to output, latest
+     - 654.40
+     - 654.42
+     - 355.88
+     - 355.57
+   * - pixel
+     - ``pix_tready``
+     - Clock to output, earliest
+     - 548.71
+     - 549.21
+     - 306.54
+     - 306.77
+   * - parameter
+     - ``prm_tvalid``
+     - Setup
+     - -95.01
+     - -94.92
+     - -75.40
+     - -75.19
+   * - parameter
+     - ``prm_tvalid``
+     - Hold
+     - 218.38
+     - 217.99
+     - 137.84
+     - 137.77
+   * - parameter
+     - ``prm_tready``
+     - Clock to output, latest
+     - 514.41
+     - 514.87
+     - 289.39
+     - 289.13
+   * - parameter
+     - ``prm_tready``
+     - Clock to output, earliest
+     - 431.69
+     - 432.26
+     - 248.35
+     - 248.69
+   * - token
+     - ``tok_tready``
+     - Setup
+     - 21.62
+     - 21.91
+     - -3.28
+     - -3.17
+   * - token
+     - ``tok_tready``
+     - Hold
+     - 230.77
+     - 230.62
+     - 148.02
+     - 147.92
+   * - token
+     - ``tok_tvalid``
+     - Clock to output, latest
+     - 551.98
+     - 551.71
+     - 309.47
+     - 309.23
+   * - token
+     - ``tok_tvalid``
+     - Clock to output, earliest
+     - 473.96
+     - 474.54
+     - 265.98
+     - 266.18
+   * - APB
+     - ``apb_psel``
+     - Setup
+     - 333.93
+     - 334.17
+     - 171.19
+     - 171.31
+   * - APB
+     - ``apb_psel``
+     - Hold
+     - 7.26
+     - 7.15
+     - 8.92
+     - 8.84
+   * - APB
+     - ``apb_pready``
+     - Clock to output, latest
+     - 341.36
+     - 341.72
+     - 176.12
+     - 176.17
+   * - APB
+     - ``apb_pready``
+     - Clock to output, earliest
+     - 292.54
+     - 293.02
+     - 151.26
+     - 151.41
+   * - scan
+     - ``scan_in[0]``
+     - Setup
+     - -129.96
+     - -130.01
+     - -92.32
+     - -92.19
+   * - scan
+     - ``scan_in[0]``
+     - Hold
+     - 237.81
+     - 237.60
+     - 145.98
+     - 145.86
+   * - scan
+     - ``scan_out[0]``
+     - Clock to output, latest
+     - 525.38
+     - 525.63
+     - 290.13
+     - 290.03
+   * - scan
+     - ``scan_out[0]``
+     - Clock to output, earliest
+     - 452.10
+     - 452.59
+     - 252.63
+     - 252.91
+
+A negative setup means that data may arrive after the clock edge at the pin,
+since the clock reaches the registers some 360 ps later at SS. The same
+insertion gives the long hold and clock-to-output figures.
+
+The model's delay arcs take the top's derates, but its setup and hold tables
+behave as if they already held the 5% derates of the constraints it was
+written from. We timed the SS model and block once more with the derates taken
+out of the hand-off file. The clock-to-output still agreed within 0.7 ps,
+while the model's setup and hold at the five inputs were 12 to 28 ps more
+pessimistic than the block's. A top that derates every cell by 5%, as the
+hand-off constraints do, therefore reads the block's own figures from the
+model. A top without derates stays safe but loses that margin at the inputs.
+
 Test
 ----
 
-The block has 9 scan chains: chains 0 to 7 on ``clk`` (1,306 or 1,307
-flip-flops each) and chain 8 on ``pclk`` (139). The scan flip-flops have only
-an inverting output, so each chain inverts between ``scan_in`` and
-``scan_out``. In shift mode both clocks come from the tester at 10 ns, with
-``scan_mode`` = 1 and ``scan_en`` = 1. ``scan_mode`` bypasses the reset
-synchronizers, and ``scan_en`` is also the test enable of every clock gate.
-In functional mode both must be 0.
+The block has 9 scan chains. Chains 0 to 7 are clocked by ``clk`` and chain 8
+by ``pclk``, and no chain mixes the two. The scan flip-flops (SDFHx1 to
+SDFHx4) have only an inverting output, so every flop inverts the data it
+shifts on. Chains 0, 5, 6 and 7 also hold two inverters on their links, which
+cancel. A chain of an even number of flops therefore passes data through
+uninverted, and one of an odd number inverts it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 16 16 12 32
+
+   * - Chain
+     - Flops
+     - Input
+     - Output
+     - Clock
+     - ``scan_out`` against ``scan_in``
+   * - 0
+     - 1,306
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - ``clk``
+     - Not inverted
+   * - 1
+     - 1,307
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - ``clk``
+     - Inverted
+   * - 2
+     - 1,307
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - ``clk``
+     - Inverted
+   * - 3
+     - 1,307
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+     - ``clk``
+     - Inverted
+   * - 4
+     - 1,306
+     - ``scan_in[4]``
+     - ``scan_out[4]``
+     - ``clk``
+     - Not inverted
+   * - 5
+     - 1,307
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+     - ``clk``
+     - Inverted
+   * - 6
+     - 1,307
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+     - ``clk``
+     - Inverted
+   * - 7
+     - 1,307
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - ``clk``
+     - Inverted
+   * - 8
+     - 139
+     - ``scan_in[8]``
+     - ``scan_out[8]``
+     - ``pclk``
+     - Inverted
+
+All 10,593 scan flip-flops lie on a chain. ``views/scan_chains.tsv`` lists
+each chain's flops in order from ``scan_in``, with the polarity at each SI
+against ``scan_in``, for test pattern generation. ``scripts/scan_chains.py``
+traces it in the final DEF from each ``scan_in`` through SI and QN, across any
+buffers and inverters on the links, to ``scan_out``. The order can change
+after the stitch, so it is never copied from the stitcher's list. The trace
+fails if a chain stops short of its ``scan_out``, branches, ends on another
+chain's output or reaches a flop twice. The table comes from the routed block
+of 068140e.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 14 52
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks
+   * - Functional
+     - 0
+     - 0
+     - ``clk`` at 937.5 ps, ``pclk`` at 10 ns
+   * - Shift
+     - 1
+     - 1
+     - ``clk`` and ``pclk`` from the tester, both at 10 ns
+   * - Capture
+     - 1
+     - 0
+     - ``clk`` and ``pclk`` from the tester
+
+In shift mode every flop takes SI and every clock gate is open, as
+``scan_en`` is also the test enable of the gates. ``scan_mode`` selects the
+test paths of the RTL and bypasses the reset synchronizers, so ``rst_n`` and
+``presetn`` act on the registers from their pins. In capture mode the gates
+follow their functional enables and the engine works as in functional mode.
+The shift constraints give ``scan_in`` and ``scan_out`` 4.0 ns against their
+chain's clock. The sign-off command times func and shift only, so the capture
+settings above are untimed.
 
 Power
 -----
