@@ -61,7 +61,7 @@ every port delay. The hand-off files write that register's arrival as a
 number instead. Its late arrival is added to each ``-max`` input delay and
 taken from each ``-max`` output delay, and its early arrival is used in the
 same way for ``-min``. For example, the 375 ps pixel budget at SS becomes an
-input delay of 735.79 ps, as the reference register's late arrival is 360.79
+input delay of 737.40 ps, as the reference register's late arrival is 362.40
 ps. The arrivals differ between corners, so each file holds for its own corner
 only, and a session that reads one must load exactly that corner. The files
 source nothing and need only the kit's Liberty, ``final.v`` and the SPEF. The
@@ -75,7 +75,7 @@ rule fails unless every port's worst setup and hold slack equals that of the
 mode's own constraints within 0.01 ps. The rule also fails if a file sources
 anything or names the install, its helper or a reference pin, and
 ``make views-cases`` shows that check failing on a hand-made file. On the
-routed block of 068140e the four files gave the figures below.
+routed block of the release run the four files gave the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -88,29 +88,29 @@ routed block of 068140e the four files gave the figures below.
      - Largest gap at a port
    * - func
      - SS
-     - 67.37 ps
-     - 25.85 ps
-     - 0.000 ps
+     - 54.15 ps
+     - 28.36 ps
+     - 0.001 ps
    * - func
      - FF
-     - 286.01 ps
-     - 9.26 ps
-     - 0.001 ps
+     - 260.38 ps
+     - 11.42 ps
+     - 0.000 ps
    * - shift
      - SS
-     - 317.59 ps
-     - 28.07 ps
-     - 0.000 ps
+     - 292.53 ps
+     - 28.36 ps
+     - 0.001 ps
    * - shift
      - FF
-     - 592.74 ps
-     - 9.42 ps
-     - 0.000 ps
+     - 578.35 ps
+     - 11.42 ps
+     - 0.001 ps
 
 Each of the 437 ports had the same worst setup and hold slack with the
 hand-off file as with the mode's own constraints. These figures rest on the
 flow's SPEF, whereas the sign-off command extracts its own parasitics, so the
-worst FF hold slack reads 9.26 ps here and 8.2 ps at sign-off.
+worst FF hold slack reads 11.42 ps here and +11.4 ps at sign-off.
 
 Placement and routing
 ---------------------
@@ -140,18 +140,18 @@ Clocks and timing
      - Skew at SS
    * - ``clk``
      - 937.5 ps
-     - 361 ps (344 to 381)
-     - 210 ps (198 to 226)
-     - 36.8 ps
+     - 362 ps (339 to 379)
+     - 210 ps (197 to 231)
+     - 40.0 ps
    * - ``pclk``
      - 10 ns
-     - 156 ps (154 to 161)
+     - 156 ps (155 to 161)
      - 81 ps (79 to 83)
-     - 6.4 ps
+     - 6.3 ps
 
 These figures come from ``scripts/clock_tree.tcl`` on the routed block (``make
-measure``) in the run of 068140e recorded in ``runs/``. The port registers of
-``clk`` lie within 18.7 ps of the mean insertion at SS, so the top should
+measure``) in the release run recorded in ``runs/``. The port registers of
+``clk`` lie within 17.8 ps of the mean insertion at SS (20.6 ps at FF), so the top should
 balance its own registers to the mean. The external delays that the block
 assumes are the specification's: 375 ps on the pixel stream, 470 ps on the
 parameter stream, 420 ps on the token stream and 4.0 ns on APB, with a
@@ -163,7 +163,7 @@ clocks asynchronous. ``rst_n`` and ``presetn`` are asserted asynchronously
 and synchronized in each domain. They are timed by ``set_max_delay`` alone,
 and each must stay low for at least 43 ``clk`` cycles and 4 ``pclk`` cycles.
 
-At sign-off the worst hold slack inside the block is +8.2 ps at FF. Flat
+At sign-off the worst hold slack inside the block is +11.4 ps at FF. Flat
 timing of the chip can read hold inside a block a few picoseconds worse than
 the block alone, so a top that changes the clock arrival at the block's pins
 should rerun flat timing rather than rely on the models.
@@ -175,8 +175,8 @@ of func mode at that corner. It writes ``reports/model_compare.txt`` and fails
 if any figure is missing. For an input it gives setup and hold, and for an
 output the latest and earliest clock-to-output, each in ps from the clock edge
 at the block's clock pin, as a Liberty model states them. The table below came
-from the routed block of 068140e and its models. The model and the block agree
-within 0.6 ps on every figure.
+from the routed block of the release run and its models. The model and the
+block agree within 0.7 ps on every figure.
 
 .. list-table::
    :header-rows: 1
@@ -192,143 +192,143 @@ within 0.6 ps on every figure.
    * - pixel
      - ``pix_tvalid``
      - Setup
-     - 57.98
-     - 58.08
-     - 17.84
-     - 17.93
+     - 76.61
+     - 76.54
+     - 17.77
+     - 17.76
    * - pixel
      - ``pix_tvalid``
      - Hold
-     - 217.65
-     - 217.27
-     - 137.37
-     - 137.22
+     - 220.77
+     - 220.67
+     - 143.55
+     - 143.47
    * - pixel
      - ``pix_tready``
      - Clock to output, latest
-     - 654.40
-     - 654.42
-     - 355.88
-     - 355.57
+     - 695.87
+     - 695.63
+     - 381.07
+     - 380.82
    * - pixel
      - ``pix_tready``
      - Clock to output, earliest
-     - 548.71
-     - 549.21
-     - 306.54
-     - 306.77
+     - 583.85
+     - 584.33
+     - 328.10
+     - 328.34
    * - parameter
      - ``prm_tvalid``
      - Setup
-     - -95.01
-     - -94.92
-     - -75.40
-     - -75.19
+     - -115.36
+     - -115.41
+     - -85.34
+     - -85.22
    * - parameter
      - ``prm_tvalid``
      - Hold
-     - 218.38
-     - 217.99
-     - 137.84
-     - 137.77
+     - 234.62
+     - 234.46
+     - 147.13
+     - 147.02
    * - parameter
      - ``prm_tready``
      - Clock to output, latest
-     - 514.41
-     - 514.87
-     - 289.39
-     - 289.13
+     - 512.85
+     - 513.31
+     - 288.43
+     - 288.32
    * - parameter
      - ``prm_tready``
      - Clock to output, earliest
-     - 431.69
-     - 432.26
-     - 248.35
-     - 248.69
+     - 433.82
+     - 434.40
+     - 248.02
+     - 248.22
    * - token
      - ``tok_tready``
      - Setup
-     - 21.62
-     - 21.91
-     - -3.28
-     - -3.17
+     - 71.42
+     - 71.37
+     - 23.12
+     - 23.21
    * - token
      - ``tok_tready``
      - Hold
-     - 230.77
-     - 230.62
-     - 148.02
-     - 147.92
+     - 199.79
+     - 199.92
+     - 129.38
+     - 129.41
    * - token
      - ``tok_tvalid``
      - Clock to output, latest
-     - 551.98
-     - 551.71
-     - 309.47
-     - 309.23
+     - 544.04
+     - 543.77
+     - 302.70
+     - 302.47
    * - token
      - ``tok_tvalid``
      - Clock to output, earliest
-     - 473.96
-     - 474.54
-     - 265.98
-     - 266.18
+     - 463.84
+     - 464.41
+     - 259.56
+     - 259.76
    * - APB
      - ``apb_psel``
      - Setup
-     - 333.93
-     - 334.17
-     - 171.19
-     - 171.31
+     - 324.15
+     - 324.40
+     - 166.96
+     - 167.08
    * - APB
      - ``apb_psel``
      - Hold
-     - 7.26
-     - 7.15
-     - 8.92
-     - 8.84
+     - 0.95
+     - 0.85
+     - 6.00
+     - 5.92
    * - APB
      - ``apb_pready``
      - Clock to output, latest
-     - 341.36
-     - 341.72
-     - 176.12
-     - 176.17
+     - 357.63
+     - 357.99
+     - 185.42
+     - 185.46
    * - APB
      - ``apb_pready``
      - Clock to output, earliest
-     - 292.54
-     - 293.02
-     - 151.26
-     - 151.41
+     - 308.96
+     - 309.61
+     - 159.50
+     - 159.65
    * - scan
      - ``scan_in[0]``
      - Setup
-     - -129.96
-     - -130.01
-     - -92.32
-     - -92.19
+     - -129.45
+     - -129.50
+     - -93.92
+     - -93.79
    * - scan
      - ``scan_in[0]``
      - Hold
-     - 237.81
-     - 237.60
-     - 145.98
-     - 145.86
+     - 234.46
+     - 234.25
+     - 147.20
+     - 147.08
    * - scan
      - ``scan_out[0]``
      - Clock to output, latest
-     - 525.38
-     - 525.63
-     - 290.13
-     - 290.03
+     - 542.48
+     - 542.26
+     - 303.24
+     - 303.09
    * - scan
      - ``scan_out[0]``
      - Clock to output, earliest
-     - 452.10
-     - 452.59
-     - 252.63
-     - 252.91
+     - 462.43
+     - 462.92
+     - 262.17
+     - 262.52
 
 A negative setup means that data may arrive after the clock edge at the pin,
 since the clock reaches the registers some 360 ps later at SS. The same
@@ -349,9 +349,10 @@ Test
 The block has 9 scan chains. Chains 0 to 7 are clocked by ``clk`` and chain 8
 by ``pclk``, and no chain mixes the two. The scan flip-flops (SDFHx1 to
 SDFHx4) have only an inverting output, so every flop inverts the data it
-shifts on. Chains 0, 5, 6 and 7 also hold two inverters on their links, which
-cancel. A chain of an even number of flops therefore passes data through
-uninverted, and one of an odd number inverts it.
+shifts on. The links hold no inverter, as the clock tree stage stitches each
+QN straight to the next SI (hold cells on a link do not invert). A chain of an
+even number of flops therefore passes data through uninverted, and one of an
+odd number inverts it.
 
 .. list-table::
    :header-rows: 1
@@ -426,7 +427,10 @@ buffers and inverters on the links, to ``scan_out``. The order can change
 after the stitch, so it is never copied from the stitcher's list. The trace
 fails if a chain stops short of its ``scan_out``, branches, ends on another
 chain's output or reaches a flop twice. The table comes from the routed block
-of 068140e.
+of the release run. The clock tree stage stitches the chains again in the
+order of the tree, so the order differs from the stitcher's list, and
+``scan_chains_cts.tsv`` in the build folder holds it. The trace in the final
+DEF gave the same order.
 
 .. list-table::
    :header-rows: 1
