@@ -133,3 +133,14 @@ SRAMs excluded. Records are in this folder.
      - 0
      - 8,673
      - :doc:`r10_signoff_pass`
+   * - r11
+     - 6f0dd29, 6bea6e4
+     - whole sign-off, clean checkout (6f0dd29); ECO stage
+     - 51,089
+     - +58.9
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 8,208
+     - :doc:`r11_hold_at_cause`
