@@ -134,8 +134,8 @@ says = "limit 32 %: FAIL"
 needs = ["build/tpe/final.def"]
 
 [[fault]]
-name = "small_buffers_upsized"
-build = "python3 tests/faults/swap_masters.py build/tpe/final.def BUFx2_ASAP7_75t_L=BUFx16f_ASAP7_75t_L BUFx4_ASAP7_75t_L=BUFx16f_ASAP7_75t_L"
+name = "small_cells_upsized"
+build = "python3 tests/faults/swap_masters.py build/tpe/final.def BUFx2_ASAP7_75t_L=BUFx16f_ASAP7_75t_L BUFx4_ASAP7_75t_L=BUFx16f_ASAP7_75t_L INVx1_ASAP7_75t_L=BUFx16f_ASAP7_75t_L"
 command = "make measure-utilisation"
 says = "limit 60 %: FAIL"
 needs = ["build/tpe/final.def"]
