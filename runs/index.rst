@@ -144,3 +144,14 @@ SRAMs excluded. Records are in this folder.
      - 0
      - 8,208
      - :doc:`r11_hold_at_cause`
+   * - r12
+     - 5b2371f
+     - release, failed on a planted fault
+     - 51,089
+     - +58.9
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 8,208
+     - :doc:`r12_release`
