@@ -155,3 +155,14 @@ SRAMs excluded. Records are in this folder.
      - 0
      - 8,208
      - :doc:`r12_release`
+   * - r12
+     - 194f735
+     - release 1.0, SIGNOFF PASS under --release
+     - 51,089
+     - +58.9
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 8,208
+     - :doc:`r12_release`

@@ -53,3 +53,54 @@ of them: slice distance 0.000 um, SLVT 0.89%, utilization 54.92%, clock tree
 at SS and FF, scan flush, four-state check, floorplan check, drain SRAM
 access (12 of 12 runs), model comparison (0 differences over 1 ps) and the
 chain trace and hand-off checks on their bad cases.
+
+Release run of 194f735: release 1.0
+-----------------------------------
+
+4 threads for the layout, 8 sign-off jobs, nothing else running::
+
+    tpe release
+    commit: 194f735b4fbdd0e6485beda4ac20c4a0de2fa4cd, work tree clean at the start and at the end
+    wall time: 31:39.09 (m:ss or h:mm:ss)
+    peak memory: 10178 MB, the largest single process (maximum resident set from /usr/bin/time -v of the whole run)
+    steps:
+      release-build: passed in 263 s
+      release-signoff: passed in 1609 s
+          SIGNOFF PASS tpe: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+      measure-built: passed in 11 s
+          slice distance: 4480 registers, farthest 0.000 um from its slot (...), limit 2.0 um; 0 over, 0 not FIXED, 0 missing: PASS
+          SLVT share: 454 of 51089 cells, 0.89 %, limit 32 %: PASS
+          utilisation: 54.92 % (19612.5 of 35709.7 um2), limit 60 %: PASS
+          clock tree at slow: PASS
+          clock tree at fast: PASS
+      scan-flush: passed in 1 s
+      four-state: passed in 2 s
+      check-floorplan-built: passed in 1 s
+          check_floorplan: 6 passed, 0 failed
+      drain-access: passed in 4 s
+          drain SRAM access: PASS in 12 of 12 runs
+      release-model-compare: passed in 5 s
+          0 differences over 1 ps
+      release-scan-chains: passed in 3 s
+    RELEASE PASS
+
+Every planted fault was caught (``faults`` 8 of 8)::
+
+    line_bank_turned: the command exited with 2 and printed 'frame 0 bank 0 is N, FN (mirrored, pins east) wanted'
+    tok_tvalid_buffer_open: ... printed 'tok_tvalid: FAIL'
+    register_off_clock_tree: ... printed 'clock tree: FAIL'
+    scan_flop_skipped: ... printed 'scan flush FAIL'
+    inverters_and_scan_flops_slvt: ... printed 'limit 32 %: FAIL'
+    slice_register_moved: ... printed '1 over, 0 not FIXED, 0 missing: FAIL'
+    small_cells_upsized: ... printed 'limit 60 %: FAIL'
+    norm_on_drain_window: ... printed 'drain SRAM 1: result write, normalization read in one cycle'
+
+The layout, the routed picture, the chain file and the model comparison came
+out the same as in the run of 5b2371f, and so did every figure of the
+sign-off command (the ``figures`` line above). Against the README table:
+setup +58.9 ps (shift +304.2 ps), hold +28.3 ps at SS and +11.4 ps at FF,
+51,089 placed cells, cell area 8,207.5 um2, IR drop 1.32%, 0 DRC markers,
+power 70.9 mW, clk skew 40.0 ps at SS, port registers within 17.8 ps of the
+mean, 65,857 cycles per row. The run was about 17 minutes shorter than that
+of 5b2371f with 8 sign-off jobs in place of 4 and no CI beside it; the
+``rtl`` check is its longest part.
