@@ -75,7 +75,8 @@ rule fails unless every port's worst setup and hold slack equals that of the
 mode's own constraints within 0.01 ps. The rule also fails if a file sources
 anything or names the install, its helper or a reference pin, and
 ``make views-cases`` shows that check failing on a hand-made file. On the
-routed block of the release run the four files gave the figures below.
+routed block of the release run of 194f735 the four files gave the figures
+below.
 
 .. list-table::
    :header-rows: 1
@@ -150,9 +151,9 @@ Clocks and timing
      - 6.3 ps
 
 These figures come from ``scripts/clock_tree.tcl`` on the routed block (``make
-measure``) in the release run recorded in ``runs/``. The port registers of
-``clk`` lie within 17.8 ps of the mean insertion at SS (20.6 ps at FF), so the top should
-balance its own registers to the mean. The external delays that the block
+measure``) in the release run of 194f735 (``runs/r12_release.rst``). The port
+registers of ``clk`` lie within 17.8 ps of the mean insertion at SS (20.6 ps
+at FF), so the top should balance its own registers to the mean. The external delays that the block
 assumes are the specification's: 375 ps on the pixel stream, 470 ps on the
 parameter stream, 420 ps on the token stream and 4.0 ns on APB, with a
 ``BUFx2_ASAP7_75t_R`` driver and 10 fF of load on every port.
@@ -175,8 +176,8 @@ of func mode at that corner. It writes ``reports/model_compare.txt`` and fails
 if any figure is missing. For an input it gives setup and hold, and for an
 output the latest and earliest clock-to-output, each in ps from the clock edge
 at the block's clock pin, as a Liberty model states them. The table below came
-from the routed block of the release run and its models. The model and the
-block agree within 0.7 ps on every figure.
+from the routed block of the release run of 194f735 and its models. The model
+and the block agree within 0.7 ps on every figure.
 
 .. list-table::
    :header-rows: 1
@@ -427,8 +428,8 @@ buffers and inverters on the links, to ``scan_out``. The order can change
 after the stitch, so it is never copied from the stitcher's list. The trace
 fails if a chain stops short of its ``scan_out``, branches, ends on another
 chain's output or reaches a flop twice. The table comes from the routed block
-of the release run. The clock tree stage stitches the chains again in the
-order of the tree, so the order differs from the stitcher's list, and
+of the release run of 194f735. The clock tree stage stitches the chains again
+in the order of the tree, so the order differs from the stitcher's list, and
 ``scan_chains_cts.tsv`` in the build folder holds it. The trace in the final
 DEF gave the same order.
 
@@ -465,10 +466,10 @@ settings above are untimed.
 Power
 -----
 
-On the sustained workload the block draws 73.9 mW, of which the sign-off
-command puts 40.1 mW in the eight SRAMs, 11.4 mW in the clock network and 1.1
-mW in leakage. The static drop inside the block is 1.22% of the supply, with
-ideal supplies at its M9 pins and each SRAM counted at the specification's 2.0
-mW. The drop of the top's grid adds to it, and the two together must stay
-within the chip's budget. Both figures rest on the SRAM's typical-only view
+On the sustained workload the block draws 70.9 mW, of which the sign-off
+command puts 40.1 mW in the eight SRAMs, 9.3 mW in the clock network and 1.1
+mW in leakage (release run of 194f735). The static drop inside the block is
+1.32% of the supply, with ideal supplies at its M9 pins and each SRAM
+counted at the specification's 2.0 mW. The drop of the top's grid adds to
+it, and the two together must stay within the chip's budget. Both figures rest on the SRAM's typical-only view
 and are estimates.
