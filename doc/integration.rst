@@ -153,8 +153,8 @@ Clocks and timing
 These figures come from ``scripts/clock_tree.tcl`` on the routed block (``make
 measure``) in the release run of 194f735 (``runs/r12_release.rst``). The port
 registers of ``clk`` lie within 17.8 ps of the mean insertion at SS (20.6 ps
-at FF), so the top should balance its own registers to the mean. The external delays that the block
-assumes are the specification's: 375 ps on the pixel stream, 470 ps on the
+at FF), so the top should balance its own registers to the mean. The
+external delays that the block assumes are the specification's: 375 ps on the pixel stream, 470 ps on the
 parameter stream, 420 ps on the token stream and 4.0 ns on APB, with a
 ``BUFx2_ASAP7_75t_R`` driver and 10 fF of load on every port.
 
@@ -471,5 +471,5 @@ command puts 40.1 mW in the eight SRAMs, 9.3 mW in the clock network and 1.1
 mW in leakage (release run of 194f735). The static drop inside the block is
 1.32% of the supply, with ideal supplies at its M9 pins and each SRAM
 counted at the specification's 2.0 mW. The drop of the top's grid adds to
-it, and the two together must stay within the chip's budget. Both figures rest on the SRAM's typical-only view
-and are estimates.
+it, and the two together must stay within the chip's budget. Both figures
+rest on the SRAM's typical-only view and are estimates.
