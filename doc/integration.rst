@@ -153,10 +153,10 @@ Clocks and timing
 These figures come from ``scripts/clock_tree.tcl`` on the routed block (``make
 measure``) in the release run of 194f735 (``runs/r12_release.rst``). The port
 registers of ``clk`` lie within 17.8 ps of the mean insertion at SS (20.6 ps
-at FF), so the top should balance its own registers to the mean. The
-external delays that the block assumes are the specification's: 375 ps on the pixel stream, 470 ps on the
-parameter stream, 420 ps on the token stream and 4.0 ns on APB, with a
-``BUFx2_ASAP7_75t_R`` driver and 10 fF of load on every port.
+at FF), so the top should balance its own registers to the mean. The external
+delays that the block assumes are the specification's: 375 ps on the pixel
+stream, 470 ps on the parameter stream, 420 ps on the token stream and 4.0 ns
+on APB, with a ``BUFx2_ASAP7_75t_R`` driver and 10 fF of load on every port.
 
 ``clk`` and ``pclk`` are asynchronous. The block synchronizes every crossing
 itself, so the top needs no exception between them beyond declaring the two
