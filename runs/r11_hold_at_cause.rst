@@ -182,6 +182,18 @@ mostly the weight shadow into the active weights and the broadcast into
 SRAM class stays because the SRAM inputs need 50 ps of hold at both corners
 from the typical-only view.
 
+After the release we looked at the port class once more. A pixel port path
+(``pix_tdata[50]`` to ``write_data_q[50]``) carries three hold cells and an
+input buffer resized to HB1, and reads +32.4 ps at FF and +104.9 ps at SS on
+the routed database. The clock tree stage put HB3 and HB2 on it (44.6 ps for
+a need of 33.4 ps, as the cells come in steps), and the later stages added
+more against their own estimates, which never take a cell out. The budget
+reference that the flow picks before and after the parasitics are estimated
+gave the same slack within 2 ps, so it is not the cause. Repairing only hold
+worse than -15 ps before routing and the rest at the ECO stage gave 51,040
+cells in the final netlist (3,135 hold cells) against 51,097, with 5.6 ps
+less setup in the flow, so the margins stayed as they were.
+
 Worst paths of the release run
 ------------------------------
 
