@@ -104,3 +104,19 @@ power 70.9 mW, clk skew 40.0 ps at SS, port registers within 17.8 ps of the
 mean, 65,857 cycles per row. The run was about 17 minutes shorter than that
 of 5b2371f with 8 sign-off jobs in place of 4 and no CI beside it; the
 ``rtl`` check is its longest part.
+
+make signoff after the release
+------------------------------
+
+``make signoff`` on a clean checkout of dfc0fcd (documents only after
+194f735), 4 threads, 22 min 9 s, at most 8.5 GB in one process, rebuilt the
+same layout and passed::
+
+    PASS  faults       8 of 8 items passed, 28 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS tpe: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SLVT share: 454 of 51089 cells, 0.89 %, limit 32 %: PASS
+    scan flush PASS
+    four-state check PASS
+    drain SRAM access: PASS in 12 of 12 runs
+    sign-off command and own checks passed
