@@ -93,7 +93,7 @@ SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 4
 CI_DIR       := $(BUILD_DIR)/ci
 CI_STEPS     := tools-check ci-lock ci-function ci-drain-access ci-flow-steps ci-early ci-floorplan-cases \
-	ci-model ci-ncol
+	ci-measure-cases ci-model ci-ncol
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -122,6 +122,8 @@ ci-early: ci-flow
 		--out $(CI_DIR)/early
 
 ci-floorplan-cases: check-floorplan-cases
+
+ci-measure-cases: measure-cases
 
 ci-model:
 	$(PYTHON) -m unittest discover -s model -t model

@@ -166,6 +166,26 @@ measure: $(FINAL_DEF) $(FINAL_SPEF)
 		|| { grep -E '^(clock|  )' $(MEASURE_DIR)/clock_tree_fast.log; exit 1; }
 	grep -E '^(clock|  )' $(MEASURE_DIR)/clock_tree_fast.log
 
+# Where the cells, the power and the clock tree go: tables of the finished block. The power table
+# reads the sign-off command's power per instance on the sustained workload, so it needs a sign-off
+# run of the same build in SIGNOFF_OUT.
+TABLES_DIR  := $(BUILD_DIR)/reports/tables
+SIGNOFF_OUT ?= build/signoff/tpe
+SRAM_LIB    := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+TABLE_CLOCK_ENV = $(call CLOCK_ENV,$(1)) CLOCK_REPORT=$(TABLES_DIR)/clock_report_$(1).txt
+
+.PHONY: measure-tables
+measure-tables:
+	mkdir -p $(TABLES_DIR)
+	$(PYTHON) scripts/cell_kinds.py --def $(FINAL_DEF) --netlist $(FINAL_NETLIST) --tsv $(TABLES_DIR)/cell_kinds.tsv \
+		> $(TABLES_DIR)/cell_kinds.txt
+	$(PYTHON) scripts/power_groups.py --def $(FINAL_DEF) --netlist $(FINAL_NETLIST) \
+		--instances $(SIGNOFF_OUT)/power/instances.tsv --sram-liberty $(SRAM_LIB) --period-ns 0.9375 --macro-mw 2.0 \
+		> $(TABLES_DIR)/power_groups.txt
+	$(call run_layout,scripts/clock_report.tcl,$(TABLES_DIR)/clock_report_slow.log,$(call TABLE_CLOCK_ENV,slow))
+	$(call run_layout,scripts/clock_report.tcl,$(TABLES_DIR)/clock_report_fast.log,$(call TABLE_CLOCK_ENV,fast))
+	@echo "tables in $(TABLES_DIR)"
+
 # Each measurement must fail on the hand-made bad case
 MEASURE_CASES := tests/cases/measure
 
@@ -183,6 +203,26 @@ measure-cases:
 	$(call run_layout,scripts/clock_tree.tcl,$(MEASURE_DIR)/clock_tree_bad.log,\
 		$(LAYOUT_ENV) CLOCK_DEF=$(MEASURE_CASES)/bad_final.def CLOCK_CORNER=slow) && exit 1 || true
 	grep -q "clock tree: FAIL" $(MEASURE_DIR)/clock_tree_bad.log
+	! $(PYTHON) scripts/cell_kinds.py --def $(MEASURE_CASES)/kinds_unparsed.def --netlist $(MEASURE_CASES)/kinds.v \
+		> $(MEASURE_DIR)/cell_kinds_bad.txt
+	grep -q "cell kinds: FAIL .*cannot parse component" $(MEASURE_DIR)/cell_kinds_bad.txt
+	! $(PYTHON) scripts/cell_kinds.py --def $(MEASURE_CASES)/kinds_empty.def --netlist $(MEASURE_CASES)/kinds.v \
+		> $(MEASURE_DIR)/cell_kinds_empty.txt
+	grep -q "cell kinds: FAIL .*holds no placed cells" $(MEASURE_DIR)/cell_kinds_empty.txt
+	! $(PYTHON) scripts/power_groups.py --def $(MEASURE_CASES)/kinds.def --netlist $(MEASURE_CASES)/kinds.v \
+		--instances $(MEASURE_CASES)/power_unparsed.tsv > $(MEASURE_DIR)/power_groups_bad.txt
+	grep -q "power groups: FAIL .*cannot parse" $(MEASURE_DIR)/power_groups_bad.txt
+	! $(PYTHON) scripts/power_groups.py --def $(MEASURE_CASES)/kinds.def --netlist $(MEASURE_CASES)/kinds.v \
+		--instances $(MEASURE_CASES)/power.tsv --expect clock=0.5 > $(MEASURE_DIR)/power_groups_totals.txt
+	grep -q "power groups: FAIL group totals do not match" $(MEASURE_DIR)/power_groups_totals.txt
+	$(call run_layout,scripts/clock_report.tcl,$(MEASURE_DIR)/clock_report_bad.log,\
+		$(LAYOUT_ENV) CLOCK_DEF=$(MEASURE_CASES)/clock_unparsed.def CLOCK_CORNER=slow \
+		CLOCK_REPORT=$(MEASURE_DIR)/clock_report_bad.txt) && exit 1 || true
+	grep -q "clock report: FAIL .*declares" $(MEASURE_DIR)/clock_report_bad.log
+	$(call run_layout,scripts/clock_report.tcl,$(MEASURE_DIR)/clock_report_latch.log,\
+		$(LAYOUT_ENV) CLOCK_DEF=$(MEASURE_CASES)/clock_latch.def CLOCK_CORNER=slow \
+		CLOCK_REPORT=$(MEASURE_DIR)/clock_report_latch.txt) && exit 1 || true
+	grep -q "clock report: FAIL the walk reached" $(MEASURE_DIR)/clock_report_latch.log
 	@echo "every measurement failed on its bad case, as it should"
 
 # Sign-off: the whole build from its sources, then the sign-off command and our measurements

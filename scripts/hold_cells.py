@@ -44,15 +44,8 @@ def base_net(net):
     return re.sub(r"\[\d+\]$", "", net)
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("netlist")
-    parser.add_argument("--prefix", default="hold", help="name prefix of the cells that hold repair adds")
-    parser.add_argument("--delay-cells", default=r"HB\d", help="master name pattern of the kit's hold cells")
-    parser.add_argument("--ring", default=r"ring_q", help="register name pattern of the accumulator ring")
-    args = parser.parse_args()
-
-    ports, instances = read_netlist(args.netlist)
+def classify(ports, instances, prefix="hold", delay_cells=r"HB\d", ring=r"ring_q"):
+    """Hold cells, the endpoint class of each, and the endpoints of each class."""
     drivers = {}
     loads = collections.defaultdict(list)
     for name, (master, pins) in instances.items():
@@ -66,10 +59,7 @@ def main():
 
     # Hold repair also resizes port buffers into delay cells, which keep their own names
     holds = {name for name, (master, _) in instances.items()
-             if name.startswith(args.prefix) or re.match(args.delay_cells, master)}
-    if not holds:
-        print(f"hold cells: none named {args.prefix}* or of a delay cell master")
-    by_master = collections.Counter(instances[name][0] for name in holds)
+             if name.startswith(prefix) or re.match(delay_cells, master)}
 
     def is_hold(name):
         return name in holds
@@ -93,14 +83,14 @@ def main():
             return "scan SI link"
         if instances[name][0].startswith("fakeram"):
             return "SRAM input"
-        if re.search(args.ring, name) and re.search(args.ring, source[0]):
+        if re.search(ring, name) and re.search(ring, source[0]):
             return "ring rotation"
         if source[0] in instances and "CLK" in instances[source[0]][1]:
             return "register to register"
         return "logic to register"
 
     # Each hold cell is charged to the endpoints that its output reaches through further hold cells
-    cells_by_class = collections.Counter()
+    labels = {}
     endpoints_by_class = collections.defaultdict(set)
     for name in holds:
         frontier = [instances[name][1]["Y"][0]]
@@ -119,9 +109,27 @@ def main():
         source = source_of(instances[name][1]["A"][0])
         classes = {class_of(endpoint, source) for endpoint in reached}
         label = classes.pop() if len(classes) == 1 else "shared"
-        cells_by_class[label] += 1
+        labels[name] = label
         for endpoint in reached:
             endpoints_by_class[class_of(endpoint, source)].add(endpoint)
+
+    return holds, labels, endpoints_by_class
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    parser.add_argument("--prefix", default="hold", help="name prefix of the cells that hold repair adds")
+    parser.add_argument("--delay-cells", default=r"HB\d", help="master name pattern of the kit's hold cells")
+    parser.add_argument("--ring", default=r"ring_q", help="register name pattern of the accumulator ring")
+    args = parser.parse_args()
+
+    ports, instances = read_netlist(args.netlist)
+    holds, labels, endpoints_by_class = classify(ports, instances, args.prefix, args.delay_cells, args.ring)
+    if not holds:
+        print(f"hold cells: none named {args.prefix}* or of a delay cell master")
+    by_master = collections.Counter(instances[name][0] for name in holds)
+    cells_by_class = collections.Counter(labels.values())
 
     print(f"cells {len(instances)}, hold cells {len(holds)}")
     print("by master:")
