@@ -179,6 +179,7 @@ module tpe #(
 
     tpe_line_banks u_line_banks (
         .clk           (clk),
+        .scan_en       (scan_en),
         .write_enable  (bank_write_enable),
         .write_address (bank_write_address),
         .write_data    (bank_write_data),
@@ -271,6 +272,7 @@ module tpe #(
     ) u_drain (
         .clk           (clk),
         .rst           (rst),
+        .scan_en       (scan_en),
         .pass0_start   (pass0_start),
         .working_shift (working_shift),
         .working_eps   (working_eps),

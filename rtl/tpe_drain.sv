@@ -10,6 +10,7 @@ module tpe_drain #(
 ) (
     input  logic                clk,
     input  logic                rst,
+    input  logic                scan_en,
 
     // Row configuration
     input  logic                pass0_start,
@@ -561,6 +562,7 @@ module tpe_drain #(
 
         tpe_sram u_sram (
             .clk     (clk),
+            .scan_en (scan_en),
             .ce_in   (chip_enable),
             .we_in   (write_enable),
             .addr_in (address),

@@ -1,6 +1,7 @@
 // Six line banks, bank 3 f + m for words w mod 3 = m of frame f
 module tpe_line_banks (
     input  logic              clk,
+    input  logic              scan_en,
 
     input  logic [5:0]        write_enable,
     input  logic [7:0]        write_address,
@@ -22,6 +23,7 @@ module tpe_line_banks (
 
         tpe_sram u_sram (
             .clk     (clk),
+            .scan_en (scan_en),
             .ce_in   (chip_enable),
             .we_in   (write_enable[k]),
             .addr_in (address),
