@@ -11,16 +11,38 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# SRAM clock pins
-# The tree builder would give the SRAMs a macro tree of their own, clocked well before the registers.
-# Their pins come off the clock now and go onto leaf buffers of the register tree afterwards.
+# SRAM clock gates
+# Each SRAM is clocked through a gate of its own, which passes the clock only in cycles with chip
+# enable. The gate sits beside the SRAM's clock pin and drives the pin's 25 fF itself, and the tree
+# takes the gate as a sink, with the delay behind it.
 set srams {}
+set sram_gates [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $sram_master} {
-    [$inst findITerm clk] disconnect
-    lappend srams $inst
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
   }
+  lappend srams $inst
+  set pin [$inst findITerm clk]
+  set gate ""
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+    error "the clock of [$inst getName] does not come from a clock gate"
+  }
+  $gate swapMaster [$db findMaster $cts_sram_gate_cell]
+  dict set sram_gates $gate 1
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set box [$inst getBBox]
+  set gate_x [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - round(2.0 * $dbu) : [$box xMax] + round(1.0 * $dbu)}]
+  $gate setLocation $gate_x $pin_y
+  set_dont_touch [get_nets -of_objects [get_pins [$gate getName]/GCLK]]
+  puts [format "%s: clock gate %s at (%.1f, %.1f)" [$inst getName] [$gate getName] \
+    [expr {$gate_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
 }
+detailed_placement
 
 # Clock gates of one enable
 # Synthesis gives an enable one gate for every seven or so registers, grouped without regard to the
@@ -281,8 +303,47 @@ foreach inst [$block getInsts] {
 detailed_placement
 
 # Trees
-clock_tree_synthesis -root_buf $cts_root_cell -buf_list $cts_buffer_cells \
-  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
+# Each clock gate drives its registers itself, with no buffers behind it, and the tree takes the
+# gate's own delay into its balance. The gates are sized on a first tree, where their clock edges
+# are real: each goes up in size until the edge at its registers is sharp enough, and a gate that
+# the largest size cannot serve is left to the second tree, which buffers behind it.
+proc gate_slew {inst} {
+  set slew 0.0
+  foreach load [get_pins -of_objects [get_nets -of_objects [get_pins [$inst getName]/GCLK]] -filter "direction == input"] {
+    set slew [expr {max($slew, [get_property $load slew_max])}]
+  }
+  return $slew
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && ![dict exists $sram_gates $inst]} {
+    lappend gates $inst
+    set_dont_touch [get_nets -of_objects [get_pins [$inst getName]/GCLK]]
+  }
+}
+set tree_options [list -root_buf $cts_root_cell -buf_list $cts_buffer_cells -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter -max_skew $cts_tree_skew]
+clock_tree_synthesis {*}$tree_options
+estimate_parasitics -placement
+set gate_sizes [dict create]
+set gates_buffered 0
+foreach inst $gates {
+  foreach cell $cts_gate_cells {
+    $inst swapMaster [$db findMaster $cell]
+    set slew [gate_slew $inst]
+    if {$slew <= $cts_gate_slew} {
+      break
+    }
+  }
+  dict incr gate_sizes $cell
+  if {$slew > $cts_gate_slew} {
+    unset_dont_touch [get_nets -of_objects [get_pins [$inst getName]/GCLK]]
+    incr gates_buffered
+  }
+}
+puts "clock gates by size: $gate_sizes, $gates_buffered with buffers behind them"
+clock_tree_synthesis {*}$tree_options
 
 # Wider and further spaced wires on the trunk, which runs up to 100 um between cells
 create_ndr -name clock_trunk -width $cts_ndr_width -spacing $cts_ndr_spacing
@@ -442,68 +503,6 @@ while {$removed} {
 }
 puts "scan chains: $dangling buffers without loads removed"
 
-# SRAM clocks onto the register tree
-# Each SRAM gets a strong buffer of its own beside the nearest leaf buffer of the free-running tree,
-# fed from that leaf's input, so it is clocked at the depth of the registers around it. The buffer
-# drives the long wire to the SRAM's clock pin (25 fF), which the leaf's driver would not carry well.
-# An SRAM further than cts_sram_far from any leaf is fed one level higher, which its wire makes up.
-set leaves {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master ni $cts_buffer_cells && $master ne $cts_root_cell} {
-    continue
-  }
-  set output [[$inst findITerm Y] getNet]
-  if {[lindex [net_source [[$inst findITerm A] getNet]] 0] ne "clk"} {
-    continue
-  }
-  foreach iterm [$output getITerms] {
-    if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      lappend leaves $inst
-      break
-    }
-  }
-}
-set index 0
-foreach sram $srams {
-  set pin [$sram findITerm clk]
-  lassign [$pin getAvgXY] found pin_x pin_y
-  set nearest ""
-  set best 1e12
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best} {
-      set best $distance
-      set nearest $leaf
-    }
-  }
-  if {$nearest eq ""} {
-    error "no leaf buffer of the clock tree for [$sram getName]"
-  }
-  set name clk_sram_$index
-  incr index
-  set buffer [odb::dbInst_create $block [$db findMaster $cts_sram_cell] $name]
-  lassign [$nearest getLocation] leaf_x leaf_y
-  $buffer setLocation $leaf_x [expr {$leaf_y + ($leaf_y > $pin_y ? -1 : 1) * round(1.0 * $dbu)}]
-  $buffer setPlacementStatus PLACED
-  $buffer setSourceType TIMING
-  set feed [[$nearest findITerm A] getNet]
-  if {$best > $cts_sram_far * $dbu} {
-    foreach iterm [$feed getITerms] {
-      set driver [$iterm getInst]
-      if {[$iterm isOutputSignal] && ![string match clk_trunk_* [$driver getName]]} {
-        set feed [[$driver findITerm A] getNet]
-      }
-    }
-  }
-  [$buffer findITerm A] connect $feed
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  puts [format "%s: clock beside leaf %s, %.1f um away" [$sram getName] [$nearest getName] [expr {$best / double($dbu)}]]
-}
 detailed_placement
 global_connect
 

@@ -135,8 +135,14 @@ set cts_trunk_levels 2
 set cts_trunk_cell BUFx16f_ASAP7_75t_L
 set cts_buffer_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_cell BUFx16f_ASAP7_75t_L
-set cts_sram_cell BUFx12f_ASAP7_75t_L
-set cts_sram_far 15.0
+# Clock gates drive their registers without buffers: sizes tried in order, until the slowest edge
+# at the gate's registers is within cts_gate_slew at SS (about 43 ps at typical, where sign-off
+# allows 60). Each SRAM's gate drives its 25 fF clock pin.
+set cts_gate_cells {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+set cts_gate_slew 65.0
+set cts_sram_gate_cell ICGx3_ASAP7_75t_L
+# Skew that the tree builder aims for, in ps
+set cts_tree_skew 20.0
 set cts_cluster_size 20
 set cts_cluster_diameter 40
 set cts_wire_layer M5
