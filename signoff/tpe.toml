@@ -118,6 +118,25 @@ value = "core_width_um / core_height_um"
 min = 4.99
 max = 5.01
 
+# Targets of release 1.1, on the outline, pins and constraints of release 1.0
+[[goal]]
+figure = "placed_cells"
+max = 50000
+
+# 5% below release 1.0 (70.9 mW), on the same workload run and window
+[[goal]]
+figure = "power_mw"
+max = 67.3
+
+# Room for the chip's flat timing: setup in func at SS, hold in every mode and corner
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.030
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.008
+
 # Planted faults: own checks
 [[fault]]
 name = "slice_register_moved"
