@@ -168,7 +168,7 @@ read data on the clock edge after the address, all pins on one 84 um edge on
 M4). Its Liberty view is typical only, so timing applies a 10% derate to it, and
 every SRAM timing or power figure is an estimate. Its read data is undefined
 after a cycle without chip enable, so the gather captures it only in the cycle
-after a read. The wrapper ``tpe_sram`` hides the macro.
+after a read. The wrapper ``tpe_sram`` hides the macro and its clock gate.
 
 Line banks
 ~~~~~~~~~~
@@ -360,7 +360,11 @@ reach its M4 supply pins), and M8 and M9 straps, with the block's supply pins
 on M9. Signals route on M2 to M7. The static drop limit is 3% per rail, with
 each SRAM counted at 2.0 mW. The clock enters at the south middle and runs east
 and west along a trunk, so both ends of the block see a balanced tree. The SRAM
-clock pins hang on the register tree.
+clock pins hang on the register tree, each through a clock gate of its own
+beside the pin, which passes the clock only in cycles with chip enable: the
+macro's view charges its clock energy on every edge, enabled or not. Every
+clock gate drives its registers without buffers behind it, and the tree
+balances the gates with their own delay.
 
 Sizes and margins
 -----------------
