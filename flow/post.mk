@@ -166,9 +166,9 @@ measure: $(FINAL_DEF) $(FINAL_SPEF)
 		|| { grep -E '^(clock|  )' $(MEASURE_DIR)/clock_tree_fast.log; exit 1; }
 	grep -E '^(clock|  )' $(MEASURE_DIR)/clock_tree_fast.log
 
-# Where the cells, the power and the clock tree go: tables of the finished block. The power table
-# reads the sign-off command's power per instance on the sustained workload, so it needs a sign-off
-# run of the same build in SIGNOFF_OUT.
+# Where the cells, the power and the clock tree go: tables of the finished block. The power and
+# clock activity tables read the sign-off command's power per instance and pin activity on the
+# sustained workload, so they need a sign-off run of the same build in SIGNOFF_OUT.
 TABLES_DIR  := $(BUILD_DIR)/reports/tables
 SIGNOFF_OUT ?= build/signoff/tpe
 SRAM_LIB    := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
@@ -182,6 +182,8 @@ measure-tables:
 	$(PYTHON) scripts/power_groups.py --def $(FINAL_DEF) --netlist $(FINAL_NETLIST) \
 		--instances $(SIGNOFF_OUT)/power/instances.tsv --sram-liberty $(SRAM_LIB) --period-ns 0.9375 --macro-mw 2.0 \
 		> $(TABLES_DIR)/power_groups.txt
+	$(PYTHON) scripts/clock_activity.py --activity $(SIGNOFF_OUT)/activity/activity.tcl --netlist $(FINAL_NETLIST) \
+		> $(TABLES_DIR)/clock_activity.txt
 	$(call run_layout,scripts/clock_report.tcl,$(TABLES_DIR)/clock_report_slow.log,$(call TABLE_CLOCK_ENV,slow))
 	$(call run_layout,scripts/clock_report.tcl,$(TABLES_DIR)/clock_report_fast.log,$(call TABLE_CLOCK_ENV,fast))
 	@echo "tables in $(TABLES_DIR)"
@@ -223,6 +225,12 @@ measure-cases:
 		$(LAYOUT_ENV) CLOCK_DEF=$(MEASURE_CASES)/clock_latch.def CLOCK_CORNER=slow \
 		CLOCK_REPORT=$(MEASURE_DIR)/clock_report_latch.txt) && exit 1 || true
 	grep -q "clock report: FAIL the walk reached" $(MEASURE_DIR)/clock_report_latch.log
+	! $(PYTHON) scripts/clock_activity.py --activity tests/cases/activity/tiny_changes.tcl \
+		--netlist tests/cases/activity/tiny.v > $(MEASURE_DIR)/clock_activity_bad.txt
+	grep -q "clock activity: FAIL" $(MEASURE_DIR)/clock_activity_bad.txt
+	! $(PYTHON) scripts/clock_activity.py --activity tests/cases/activity/tiny_no_clock.tcl \
+		--netlist tests/cases/activity/tiny.v > $(MEASURE_DIR)/clock_activity_missing.txt
+	grep -q "clock activity: FAIL" $(MEASURE_DIR)/clock_activity_missing.txt
 	@echo "every measurement failed on its bad case, as it should"
 
 # Sign-off: the whole build from its sources, then the sign-off command and our measurements
