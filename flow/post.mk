@@ -188,6 +188,21 @@ measure-tables:
 	$(call run_layout,scripts/clock_report.tcl,$(TABLES_DIR)/clock_report_fast.log,$(call TABLE_CLOCK_ENV,fast))
 	@echo "tables in $(TABLES_DIR)"
 
+# Capture mode (scan_mode 1, scan_en 0, clocks from the tester at 10 ns), which the sign-off command
+# does not time: scan_en at every SE pin, and the paths of func and shift again. One corner a session.
+CAPTURE_CORNERS := slow fast
+CAPTURE_DIR     := $(BUILD_DIR)/reports/capture
+
+.PHONY: capture-timing
+capture-timing:
+	mkdir -p $(CAPTURE_DIR)
+	for corner in $(CAPTURE_CORNERS); do \
+		BUILD_DIR=$(BUILD_DIR) CAPTURE_CORNER=$$corner $(STA) -no_init -no_splash -threads $(THREADS) \
+			-exit scripts/capture_timing.tcl > $(CAPTURE_DIR)/capture_$$corner.log 2>&1; status=$$?; \
+		grep '^capture timing' $(CAPTURE_DIR)/capture_$$corner.log; \
+		test $$status -eq 0 || exit 1; \
+	done
+
 # Each measurement must fail on the hand-made bad case
 MEASURE_CASES := tests/cases/measure
 
@@ -231,6 +246,9 @@ measure-cases:
 	! $(PYTHON) scripts/clock_activity.py --activity tests/cases/activity/tiny_no_clock.tcl \
 		--netlist tests/cases/activity/tiny.v > $(MEASURE_DIR)/clock_activity_missing.txt
 	grep -q "clock activity: FAIL" $(MEASURE_DIR)/clock_activity_missing.txt
+	BUILD_DIR=tests/cases/capture CAPTURE_CORNER=slow $(STA) -no_init -no_splash -threads $(THREADS) \
+		-exit scripts/capture_timing.tcl > $(MEASURE_DIR)/capture_bad.log 2>&1 && exit 1 || true
+	grep -q "capture timing: FAIL cannot read tests/cases/capture/final.v" $(MEASURE_DIR)/capture_bad.log
 	@echo "every measurement failed on its bad case, as it should"
 
 # Sign-off: the whole build from its sources, then the sign-off command and our measurements
@@ -253,5 +271,6 @@ signoff: gds views
 	$(MAKE) scan-flush NETLIST=$(FINAL_NETLIST) || echo scan-flush >> $(SIGNOFF_FAILED)
 	$(MAKE) four-state NETLIST=$(FINAL_NETLIST) || echo four-state >> $(SIGNOFF_FAILED)
 	$(MAKE) drain-access || echo drain-access >> $(SIGNOFF_FAILED)
+	$(MAKE) capture-timing || echo capture-timing >> $(SIGNOFF_FAILED)
 	@if test -e $(SIGNOFF_FAILED); then echo "failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 	@echo "sign-off command and own checks passed"

@@ -50,10 +50,10 @@ release-scan-chains: $(SCAN_CHAIN_VIEW) views-cases
 
 # Release steps in order. Each writes its output to $(RELEASE_DIR)/STEP.log and its verdict lines
 # to verdicts.txt. release-checks runs our checks alone, on a build that is already there.
-RELEASE_CHECKS   := measure-built scan-flush four-state check-floorplan-built drain-access \
+RELEASE_CHECKS   := measure-built scan-flush four-state check-floorplan-built drain-access capture-timing \
 	release-model-compare release-scan-chains
 RELEASE_NETLIST_STEPS := scan-flush four-state
-RELEASE_VERDICTS := ^(SIGNOFF |slice distance:|SLVT share:|utilisation:|clock tree at|scan flush|four-state check|check_floorplan:|scan chains:|drain SRAM access:|[0-9]+ differences over)
+RELEASE_VERDICTS := ^(SIGNOFF |slice distance:|SLVT share:|utilisation:|clock tree at|scan flush|four-state check|check_floorplan:|scan chains:|drain SRAM access:|capture timing: (slow|fast) PASS|[0-9]+ differences over)
 
 .PHONY: release release-ready release-steps release-checks release-build release-signoff release-summary
 

@@ -27,8 +27,13 @@ set_routing_layers -signal $route_signal_min-$route_signal_max -clock $route_clo
 # The functional SDC holds scan_en and scan_mode at 0. A clock gate whose test enable is held passes
 # no edge in the timer, and the shift paths (SI pins, the reset bypass) go untimed. The repairs
 # therefore run with both free, and sign-off holds them in each of its modes.
+# In capture mode scan_en switches between shift and capture, and the tester may change it from the
+# mean clock arrival on, so its hold at every SE pin is repaired here as capture times it.
 proc free_test_controls {} {
   unset_case_analysis [get_ports {scan_en scan_mode}]
+  set scan_enable [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival clk] -min 0.0 $scan_enable
+  set_input_delay {*}[at_mean_arrival pclk] -min 0.0 -add_delay $scan_enable
 }
 
 # Hold repair alone takes the kit's hold cells, so that no port buffer or setup repair picks a delay cell
