@@ -160,11 +160,12 @@ set repair_hold_margin 5.0
 set route_layer_adjustment 0.25
 
 # ECO on the routed database
-# With hold cells the flow's last hold slack came within 1.2 ps of sign-off's at FF, and 5 ps left
-# 3.9 ps there. 7 ps keeps some room for flat timing at the top, which reads hold worse than the
-# block alone, for about 800 more hold cells.
+# The flow's last hold slack has come out up to 2.4 ps above sign-off's at FF (a pixel register into
+# an SRAM's data pin: 9.1 ps in the flow, 6.7 ps at sign-off), and the block keeps at least 8 ps at
+# every corner for flat timing at the top, which reads hold worse than the block alone. 9 ps gave
+# 10.2 ps at sign-off, for about 110 more hold cells than 7 ps.
 set eco_rounds 2
-set eco_hold_margin 7.0
+set eco_hold_margin 9.0
 
 # Finish
 # One pair of fillers for each threshold, as a filler takes the threshold of the cells beside it

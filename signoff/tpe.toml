@@ -84,6 +84,15 @@ modes = ["func"]
 from = ["rst_n", "presetn"]
 reason = "each reset pin feeds a two-flop synchronizer in each domain"
 
+# The drain reads only bit 0 of the parameter input's pass count, which toggles at every pass since
+# the count runs over an even number of passes (48 at N = 4). Synthesis keeps that bit alone, so the
+# RTL's pass_q (pos_pass at the top) has nothing to pair with in bits 1 to 5, and the rtl check
+# reported the next state of pos_pass as different. The equivalence check with registers unpaired
+# proves the final netlist equal to the RTL (make equivalence EQUIV_NETLIST=build/tpe/final.v).
+[[retimed]]
+registers = ["pos_pass", "u_param_in.pass_q"]
+reason = "synthesis keeps bit 0 of the pass count alone, the only bit read; the equivalence check with registers unpaired proves the final netlist"
+
 [[allow]]
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
