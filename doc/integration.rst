@@ -452,16 +452,92 @@ DEF gave the same order.
    * - Capture
      - 1
      - 0
-     - ``clk`` and ``pclk`` from the tester
+     - ``clk`` and ``pclk`` from the tester, both at 10 ns
 
 In shift mode every flop takes SI and every clock gate is open, as
 ``scan_en`` is also the test enable of the gates. ``scan_mode`` selects the
-test paths of the RTL and bypasses the reset synchronizers, so ``rst_n`` and
-``presetn`` act on the registers from their pins. In capture mode the gates
-follow their functional enables and the engine works as in functional mode.
-The shift constraints give ``scan_in`` and ``scan_out`` 4.0 ns against their
-chain's clock. The sign-off command times func and shift only, so the capture
-settings above are untimed.
+reset bypass and nothing else (its six loads in the final netlist are all in
+the reset multiplexers), so ``rst_n`` and ``presetn`` act on the registers
+from their pins. In capture mode the gates follow their functional enables
+and the engine works as in functional mode. Capture runs at the shift period;
+at-speed capture is not claimed, so the block is not timed for
+transition-fault patterns.
+
+The registers reset synchronously, so the bypass is a data path to the D pins
+of 475 registers from ``rst_n`` and 77 from ``presetn``, with no recovery or
+removal check. Two kinds of path in capture are timed by neither func nor
+shift: the switch of ``scan_en`` at the SE pins, and the hold of the reset
+bypass. The table gives the mode that times each path of capture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - Path
+     - Clock
+     - Timed in
+   * - Register to register through D, clock gate enables
+     - ``clk``, ``pclk``
+     - func (937.5 ps; hold does not depend on the period)
+   * - Chains through SI, ``scan_in`` and ``scan_out``
+     - Chain's clock
+     - shift
+   * - ``rst_n`` and ``presetn`` to the registers, setup
+     - ``clk``, ``pclk``
+     - shift (937.5 ps bound)
+   * - ``rst_n`` and ``presetn`` to the registers, hold
+     - ``clk``, ``pclk``
+     - none; see below
+   * - ``scan_en`` to the SE pins of 10,593 flops and 748 clock gates
+     - ``clk``, ``pclk``
+     - capture
+   * - ``scan_mode``
+     - none
+     - none; static through a test
+
+The capture constraints (``constraints/capture.sdc``) hold ``scan_mode`` at 1
+and leave ``scan_en`` free, with the scan ports' budget of 0 to 4.0 ns against
+the mean arrival of each clock, and time the first three rows again as well.
+The sign-off command does not run this mode: it holds every path between
+``clk`` and ``pclk`` to 937.5 ps and allows no false path there, and
+``scan_en`` feeds both domains from one pin, so a budget against either clock
+becomes such a path into the other domain (its tree takes 1.3 ns at SS to the
+farthest ``clk`` flop). ``make capture-timing`` times the mode in OpenSTA
+instead, one corner a session, and fails on a negative slack, a missing input
+or any warning while it reads the SPEF or the constraints. The layout's hold
+repair gives ``scan_en`` the same minimum budget, so that no SE pin hangs on
+the input net unbuffered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - Worst setup
+     - Worst hold
+     - ``scan_en`` setup
+     - ``scan_en`` hold
+   * - SS
+     - 284.73 ps
+     - 26.02 ps
+     - 4,615.63 ps
+     - 59.39 ps
+   * - FF
+     - 576.42 ps
+     - 8.47 ps
+     - 5,191.62 ps
+     - 28.00 ps
+
+The worst setup is the reset bypass, as in shift. The tester may change
+``scan_en`` from the mean clock arrival at the registers on.
+
+The reset bypass has no hold check in any mode, because the resets are
+asynchronous in functional mode. On the layout of release 1.0, a change of
+either reset at a rising edge of ``clk`` at the block's pin would reach a
+register 317 ps too early at SS (200 ps at FF), and at a rising edge of
+``pclk`` 108 ps too early (64 ps at FF). The tester must therefore change
+``rst_n`` and ``presetn`` only with the clocks stopped, or at least 0.35 ns
+after a rising edge of either clock at the block's pins.
 
 Power
 -----

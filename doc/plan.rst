@@ -404,9 +404,11 @@ flip-flops, clock gates, OCV and uncertainty, is within 5% of the period
 RTL freeze
 ----------
 
-The RTL is frozen at commit 65d02c5, the last change to ``rtl/``, at N = 4.
-Coverage of the bench on it is 100% of lines and 99.75% of branches, against
-90% for both. From the freeze on, a change to ``rtl/`` needs a reason from a
+The RTL was frozen at commit 65d02c5, at N = 4. Since then one change went
+in, for release 1.1: each SRAM's clock gate in ``tpe_sram`` (ef6bcb5), called
+for by the power table of release 1.0 (``runs/r13_area_power.rst``), with the
+same cycle counts. Coverage of the bench at the freeze was 100% of lines and
+99.75% of branches, against 90% for both. From the freeze on, a change to ``rtl/`` needs a reason from a
 report, a review finding or a failing test, named in its commit, and the
 coverage check runs in every CI run.
 
