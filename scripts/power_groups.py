@@ -196,15 +196,16 @@ def summarize(rows, result, expected, args, energy):
     headers = ["internal", "switching", "leakage", "total"]
     if energy is not None:
         clock_mw = energy * 2 / args.period_ns
-        headers += ["clock pin", "share %"]
-        out.append(f"clock pin {energy:.3f} pJ a transition, two transitions every {args.period_ns} ns, "
-                   f"as the SRAM clocks are not gated")
+        headers += ["all edges", "share %"]
+        out.append(f"all edges: the clock pin at {energy:.3f} pJ a transition, two transitions every "
+                   f"{args.period_ns} ns; share: internal power over that, about the share of cycles "
+                   f"in which the SRAM is clocked")
     lines = []
     for name in sorted(result["srams"]):
         values = rows[name][1]
         line = [name] + [f"{value:.3f}" for value in values]
         if energy is not None:
-            line += [f"{clock_mw:.3f}", f"{100 * clock_mw / values[3]:.1f}"]
+            line += [f"{clock_mw:.3f}", f"{100 * values[0] / clock_mw:.1f}"]
         lines.append(line)
     out.append(table(lines, ["instance"] + headers, [38] + [9] * len(headers)))
 
