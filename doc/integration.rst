@@ -61,7 +61,7 @@ every port delay. The hand-off files write that register's arrival as a
 number instead. Its late arrival is added to each ``-max`` input delay and
 taken from each ``-max`` output delay, and its early arrival is used in the
 same way for ``-min``. For example, the 375 ps pixel budget at SS becomes an
-input delay of 737.40 ps, as the reference register's late arrival is 362.40
+input delay of 724.39 ps, as the reference register's late arrival is 349.39
 ps. The arrivals differ between corners, so each file holds for its own corner
 only, and a session that reads one must load exactly that corner. The files
 source nothing and need only the kit's Liberty, ``final.v`` and the SPEF. The
@@ -75,8 +75,8 @@ rule fails unless every port's worst setup and hold slack equals that of the
 mode's own constraints within 0.01 ps. The rule also fails if a file sources
 anything or names the install, its helper or a reference pin, and
 ``make views-cases`` shows that check failing on a hand-made file. On the
-routed block of the release run of 194f735 the four files gave the figures
-below.
+routed block of the release run of 7e4570d (release 1.1) the four files gave
+the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -89,29 +89,30 @@ below.
      - Largest gap at a port
    * - func
      - SS
-     - 54.15 ps
-     - 28.36 ps
+     - 46.81 ps
+     - 29.34 ps
      - 0.001 ps
    * - func
      - FF
-     - 260.38 ps
-     - 11.42 ps
-     - 0.000 ps
+     - 274.78 ps
+     - 11.01 ps
+     - 0.001 ps
    * - shift
      - SS
-     - 292.53 ps
-     - 28.36 ps
+     - 284.69 ps
+     - 36.10 ps
      - 0.001 ps
    * - shift
      - FF
-     - 578.35 ps
-     - 11.42 ps
-     - 0.001 ps
+     - 576.45 ps
+     - 13.25 ps
+     - 0.000 ps
 
 Each of the 437 ports had the same worst setup and hold slack with the
 hand-off file as with the mode's own constraints. These figures rest on the
 flow's SPEF, whereas the sign-off command extracts its own parasitics, so the
-worst FF hold slack reads 11.42 ps here and +11.4 ps at sign-off.
+worst func setup slack at SS reads 46.81 ps here and +52.7 ps at sign-off,
+and the worst FF hold slack 11.01 ps here and +10.2 ps at sign-off.
 
 Placement and routing
 ---------------------
@@ -141,19 +142,21 @@ Clocks and timing
      - Skew at SS
    * - ``clk``
      - 937.5 ps
-     - 362 ps (339 to 379)
-     - 210 ps (197 to 231)
-     - 40.0 ps
+     - 350 ps (338 to 364)
+     - 205 ps (197 to 212)
+     - 26.2 ps
    * - ``pclk``
      - 10 ns
-     - 156 ps (155 to 161)
-     - 81 ps (79 to 83)
-     - 6.3 ps
+     - 160 ps (156 to 162)
+     - 82 ps (79 to 84)
+     - 6.1 ps
 
 These figures come from ``scripts/clock_tree.tcl`` on the routed block (``make
-measure``) in the release run of 194f735 (``runs/r12_release.rst``). The port
-registers of ``clk`` lie within 17.8 ps of the mean insertion at SS (20.6 ps
-at FF), so the top should balance its own registers to the mean. The external
+measure``) in the release run of 7e4570d (release 1.1, ``runs/r13_area_power.rst``).
+Each clock gate drives its registers directly, and each SRAM is clocked
+through a gate of its own beside its clock pin, which passes the clock only in
+cycles with chip enable. The port registers of ``clk`` lie within 10.0 ps of
+the mean insertion at SS (7.7 ps at FF), so the top should balance its own registers to the mean. The external
 delays that the block assumes are the specification's: 375 ps on the pixel
 stream, 470 ps on the parameter stream, 420 ps on the token stream and 4.0 ns
 on APB, with a ``BUFx2_ASAP7_75t_R`` driver and 10 fF of load on every port.
@@ -164,7 +167,7 @@ clocks asynchronous. ``rst_n`` and ``presetn`` are asserted asynchronously
 and synchronized in each domain. They are timed by ``set_max_delay`` alone,
 and each must stay low for at least 43 ``clk`` cycles and 4 ``pclk`` cycles.
 
-At sign-off the worst hold slack inside the block is +11.4 ps at FF. Flat
+At sign-off the worst hold slack inside the block is +10.2 ps at FF. Flat
 timing of the chip can read hold inside a block a few picoseconds worse than
 the block alone, so a top that changes the clock arrival at the block's pins
 should rerun flat timing rather than rely on the models.
@@ -176,8 +179,8 @@ of func mode at that corner. It writes ``reports/model_compare.txt`` and fails
 if any figure is missing. For an input it gives setup and hold, and for an
 output the latest and earliest clock-to-output, each in ps from the clock edge
 at the block's clock pin, as a Liberty model states them. The table below came
-from the routed block of the release run of 194f735 and its models. The model
-and the block agree within 0.7 ps on every figure.
+from the routed block of the release run of 7e4570d (release 1.1) and its
+models. The model and the block agree within 0.7 ps on every figure.
 
 .. list-table::
    :header-rows: 1
@@ -193,146 +196,146 @@ and the block agree within 0.7 ps on every figure.
    * - pixel
      - ``pix_tvalid``
      - Setup
-     - 76.61
-     - 76.54
-     - 17.77
-     - 17.76
+     - 35.49
+     - 35.45
+     - -4.18
+     - -4.17
    * - pixel
      - ``pix_tvalid``
      - Hold
-     - 220.77
-     - 220.67
-     - 143.55
-     - 143.47
+     - 233.29
+     - 233.13
+     - 147.55
+     - 147.47
    * - pixel
      - ``pix_tready``
      - Clock to output, latest
-     - 695.87
-     - 695.63
-     - 381.07
-     - 380.82
+     - 588.11
+     - 587.88
+     - 333.53
+     - 333.33
    * - pixel
      - ``pix_tready``
      - Clock to output, earliest
-     - 583.85
-     - 584.33
-     - 328.10
-     - 328.34
+     - 503.10
+     - 503.57
+     - 286.96
+     - 287.23
    * - parameter
      - ``prm_tvalid``
      - Setup
-     - -115.36
-     - -115.41
-     - -85.34
-     - -85.22
+     - -97.03
+     - -97.09
+     - -73.46
+     - -73.35
    * - parameter
      - ``prm_tvalid``
      - Hold
-     - 234.62
-     - 234.46
-     - 147.13
-     - 147.02
+     - 218.62
+     - 218.52
+     - 140.00
+     - 139.91
    * - parameter
      - ``prm_tready``
      - Clock to output, latest
-     - 512.85
-     - 513.31
-     - 288.43
-     - 288.32
+     - 525.00
+     - 525.19
+     - 294.77
+     - 294.55
    * - parameter
      - ``prm_tready``
      - Clock to output, earliest
-     - 433.82
-     - 434.40
-     - 248.02
-     - 248.22
+     - 445.29
+     - 445.86
+     - 254.23
+     - 254.43
    * - token
      - ``tok_tready``
      - Setup
-     - 71.42
-     - 71.37
-     - 23.12
-     - 23.21
+     - 47.16
+     - 47.10
+     - 12.84
+     - 12.97
    * - token
      - ``tok_tready``
      - Hold
-     - 199.79
-     - 199.92
-     - 129.38
-     - 129.41
+     - 228.85
+     - 228.97
+     - 147.56
+     - 147.57
    * - token
      - ``tok_tvalid``
      - Clock to output, latest
-     - 544.04
-     - 543.77
-     - 302.70
-     - 302.47
+     - 507.93
+     - 508.12
+     - 286.55
+     - 286.33
    * - token
      - ``tok_tvalid``
      - Clock to output, earliest
-     - 463.84
-     - 464.41
-     - 259.56
-     - 259.76
+     - 435.11
+     - 435.69
+     - 247.80
+     - 248.00
    * - APB
      - ``apb_psel``
      - Setup
-     - 324.15
-     - 324.40
-     - 166.96
-     - 167.08
+     - 307.49
+     - 307.70
+     - 162.56
+     - 162.67
    * - APB
      - ``apb_psel``
      - Hold
-     - 0.95
-     - 0.85
-     - 6.00
-     - 5.92
+     - 8.51
+     - 8.43
+     - 9.12
+     - 9.04
    * - APB
      - ``apb_pready``
      - Clock to output, latest
-     - 357.63
-     - 357.99
-     - 185.42
-     - 185.46
+     - 358.67
+     - 359.05
+     - 184.56
+     - 184.59
    * - APB
      - ``apb_pready``
      - Clock to output, earliest
-     - 308.96
-     - 309.61
-     - 159.50
-     - 159.65
+     - 312.21
+     - 312.89
+     - 160.17
+     - 160.32
    * - scan
      - ``scan_in[0]``
      - Setup
-     - -129.45
-     - -129.50
-     - -93.92
-     - -93.79
+     - -122.74
+     - -122.80
+     - -94.62
+     - -94.65
    * - scan
      - ``scan_in[0]``
      - Hold
-     - 234.46
-     - 234.25
-     - 147.20
-     - 147.08
+     - 249.26
+     - 249.18
+     - 150.27
+     - 150.18
    * - scan
      - ``scan_out[0]``
      - Clock to output, latest
-     - 542.48
-     - 542.26
-     - 303.24
-     - 303.09
+     - 537.34
+     - 537.11
+     - 296.70
+     - 296.55
    * - scan
      - ``scan_out[0]``
      - Clock to output, earliest
-     - 462.43
-     - 462.92
-     - 262.17
-     - 262.52
+     - 457.88
+     - 458.37
+     - 257.25
+     - 257.60
 
 A negative setup means that data may arrive after the clock edge at the pin,
-since the clock reaches the registers some 360 ps later at SS. The same
+since the clock reaches the registers some 350 ps later at SS. The same
 insertion gives the long hold and clock-to-output figures.
 
 The model's delay arcs take the top's derates, but its setup and hold tables
@@ -350,10 +353,12 @@ Test
 The block has 9 scan chains. Chains 0 to 7 are clocked by ``clk`` and chain 8
 by ``pclk``, and no chain mixes the two. The scan flip-flops (SDFHx1 to
 SDFHx4) have only an inverting output, so every flop inverts the data it
-shifts on. The links hold no inverter, as the clock tree stage stitches each
-QN straight to the next SI (hold cells on a link do not invert). A chain of an
-even number of flops therefore passes data through uninverted, and one of an
-odd number inverts it.
+shifts on. The clock tree stage stitches each QN straight to the next SI, and
+hold cells on a link do not invert. In release 1.1 the repairs put inverters
+on a few links of chains 2 to 6, always in pairs (the trace counts 2 to 8
+more inverting stages on those chains than flops), so a chain of an even
+number of flops still passes data through uninverted, and one of an odd
+number inverts it. ``views/scan_chains.tsv`` gives the polarity at each SI.
 
 .. list-table::
    :header-rows: 1
@@ -428,7 +433,7 @@ buffers and inverters on the links, to ``scan_out``. The order can change
 after the stitch, so it is never copied from the stitcher's list. The trace
 fails if a chain stops short of its ``scan_out``, branches, ends on another
 chain's output or reaches a flop twice. The table comes from the routed block
-of the release run of 194f735. The clock tree stage stitches the chains again
+of the release run of 7e4570d (release 1.1). The clock tree stage stitches the chains again
 in the order of the tree, so the order differs from the stitcher's list, and
 ``scan_chains_cts.tsv`` in the build folder holds it. The trace in the final
 DEF gave the same order.
@@ -518,17 +523,21 @@ the input net unbuffered.
      - ``scan_en`` setup
      - ``scan_en`` hold
    * - SS
-     - 284.73 ps
-     - 26.02 ps
-     - 4,615.63 ps
-     - 59.39 ps
+     - 284.69 ps
+     - 29.34 ps
+     - 4,615.72 ps
+     - 59.45 ps
    * - FF
-     - 576.42 ps
-     - 8.47 ps
-     - 5,191.62 ps
-     - 28.00 ps
+     - 576.45 ps
+     - 11.01 ps
+     - 5,191.51 ps
+     - 27.91 ps
 
-The worst setup is the reset bypass, as in shift. The tester may change
+These figures come from the release run of 7e4570d (release 1.1). The worst
+setup is the reset bypass, as in shift. On the layout of release 1.0 the
+check failed: hold of ``scan_en`` at the SE pin of
+``u_cdc.working_eps_q[27]``, which hung on the input net unbuffered, read
+-28.87 ps at SS and -22.93 ps at FF. The tester may change
 ``scan_en`` from the mean clock arrival at the registers on.
 
 The reset bypass has no hold check in any mode, because the resets are
@@ -542,10 +551,11 @@ after a rising edge of either clock at the block's pins.
 Power
 -----
 
-On the sustained workload the block draws 70.9 mW, of which the sign-off
-command puts 40.1 mW in the eight SRAMs, 9.3 mW in the clock network and 1.1
-mW in leakage (release run of 194f735). The static drop inside the block is
-1.32% of the supply, with ideal supplies at its M9 pins and each SRAM
+On the sustained workload the block draws 53.7 mW, of which the sign-off
+command puts 25.6 mW in the eight SRAMs (16.0 mW of it the fixed 2.0 mW per
+SRAM), 6.7 mW in the clock network, 13.6 mW in the registers and 1.1 mW in
+leakage (release run of 7e4570d, release 1.1). The static drop inside the
+block is 0.86% of the supply, with ideal supplies at its M9 pins and each SRAM
 counted at the specification's 2.0 mW. The drop of the top's grid adds to
 it, and the two together must stay within the chip's budget. Both figures
 rest on the SRAM's typical-only view and are estimates.
