@@ -166,3 +166,14 @@ SRAMs excluded. Records are in this folder.
      - 0
      - 8,208
      - :doc:`r12_release`
+   * - r13
+     - 7e4570d
+     - release 1.1, SIGNOFF PASS under --release
+     - 49,362
+     - +52.7
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 7,939
+     - :doc:`r13_area_power`
