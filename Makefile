@@ -62,7 +62,7 @@ $(PLACE_CHECK): $(STAMP_DIR)/place_check.stamp
 	$(call run_layout,flow/check_placed.tcl,$(LOG_DIR)/place_gp_check.log,$(CHECK_ENV)) || { cat $@.tmp; exit 1; }
 	mv $@.tmp $@
 
-place: $(PLACE_CHECK) $(DETAIL_PLACE_DB) place-pictures check-floorplan
+place: $(PLACE_CHECK) $(DETAIL_PLACE_DB) place-pictures check-floorplan check-spares
 
 # Equivalence passes only on exit 0 of the checker. tools.mk names the
 # target after the checker too.

@@ -366,6 +366,46 @@ macro's view charges its clock energy on every edge, enabled or not. Every
 clock gate drives its registers without buffers behind it, and the tree
 balances the gates with their own delay.
 
+Spare cells
+-----------
+
+The base layout carries spare cells, so that a logic change after tape-out can
+be made in the metal and via masks alone. The mix follows the changes that a
+block like this meets late:
+
+* a new sticky status bit from the core, read over APB, needs a flip-flop in
+  ``clk``, a two-flop synchronizer in ``pclk``, a gate or two for its set and
+  clear, and an input of the read multiplexer (an AOI or OAI merges it into an
+  existing read bit);
+* a control that must be qualified by another signal or inverted needs
+  two-input NAND and NOR gates and inverters, and AOI21 and OAI21 for an
+  and-or in one stage;
+* a constant that must change needs a tie cell of the other value.
+
+Every cluster therefore holds a tie-low and a tie-high cell, two scan
+flip-flops of the design's own master (SDFHx1), two inverters, two NAND2, two
+NOR2, an AOI21 and an OAI21 (12 cells). A cluster at the middle of each control
+unit (``u_apb``, ``u_cdc``, ``u_sequencer``, ``u_param_in``, ``u_pixel_in``,
+``u_drain`` and ``u_norm``) holds 19, with four flip-flops, a third inverter,
+an AND2, an OR2, an XOR2 and a buffer, since most late changes land there. The
+clusters lie on a grid of about 40 um along each strip of rows between the
+SRAMs and the slice columns, three to a strip, which leaves no row site more
+than 30 um from a spare flip-flop, so that a new flip-flop of either clock
+finds a leaf of its clock tree within a few micrometres. The slice columns and
+their 0.5 um clearance are left free.
+
+``scripts/spares.py`` plans the clusters on the global placement, before the
+clock tree, and writes the list that the detailed placement reads. The cells
+are placed there, fixed and named ``spare_<cluster>_<kind>_<n>``, so that the
+pattern ``spare_*`` finds every one. All inputs of a cluster, the flip-flops'
+clock, scan enable and scan input included, are tied to the cluster's tie-low
+cell, and all outputs are open. An unused spare therefore never switches, and
+an ECO frees a pin by moving it from the tie net to a new net, a metal change.
+The same script checks the placed and the routed block: every listed spare in
+place, fixed and unmoved, no other cell under the spare names, at least 1% of
+the placed cells spare, and the farthest row site from a spare flip-flop
+within 30 um.
+
 Sizes and margins
 -----------------
 

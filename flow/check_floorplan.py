@@ -393,7 +393,9 @@ def check_scan(design, masters, settings, report):
                 return None
         return None
 
-    flops = [c for c in components if master(c).startswith("SDFH")]
+    # Spare flops stay off the chains until an ECO puts one on
+    spare = settings["spare_prefix"]
+    flops = [c for c in components if master(c).startswith("SDFH") and not c.startswith(spare)]
     domain = {}
     faults = []
     for flop in flops:

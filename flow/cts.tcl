@@ -487,7 +487,7 @@ while {$removed} {
   set removed 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![regexp {^(BUF|INV)} $master] || [string match clk* [$inst getName]]} {
+    if {![regexp {^(BUF|INV)} $master] || [string match clk* [$inst getName]] || [$inst isDoNotTouch]} {
       continue
     }
     set output [[$inst findITerm Y] getNet]

@@ -9,6 +9,57 @@ source flow/timing_setup.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Spare cells
+# Placed and fixed where the plan put them, ahead of legalisation. Each cluster's tie-low cell holds
+# every input of the cluster, the flops' clock, scan enable and scan input too, so that no spare
+# switches and an ECO frees a pin by a metal change alone. Outputs stay open. Spare gates and tie nets
+# are kept from the repairs; spare flops are left free, since the tree builder stops at a kept flop.
+set db [ord::get_db]
+set spare_list [open $build_dir/spares.tsv]
+set clusters [dict create]
+while {[gets $spare_list line] >= 0} {
+  if {[string match "#*" $line]} {
+    continue
+  }
+  lassign [split $line "\t"] name master kind cluster x y orient
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  $inst setOrient [dict get {N R0 FS MX S R180 FN MY} $orient]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+  dict lappend clusters $cluster [list $inst $kind]
+}
+close $spare_list
+
+set spare_count 0
+dict for {cluster members} $clusters {
+  set low ""
+  foreach member $members {
+    lassign $member inst kind
+    if {$kind eq "tielo"} {
+      set low [odb::dbNet_create $block spare_${cluster}_low]
+      [$inst findITerm L] connect $low
+    }
+  }
+  if {$low eq ""} {
+    error "spare cluster $cluster has no tie-low cell"
+  }
+  foreach member $members {
+    lassign $member inst kind
+    incr spare_count
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $low
+      }
+    }
+    if {$kind ne "flop"} {
+      $inst setDoNotTouch 1
+    }
+  }
+  $low setDoNotTouch 1
+}
+global_connect
+puts "spares: $spare_count cells in [dict size $clusters] clusters"
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose

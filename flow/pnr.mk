@@ -45,8 +45,21 @@ $(eval $(call layout_stage,3_2_place_gp,$(call stage_files,3_2_place_gp),\
 	flow/place_gp.tcl,$(SLICES_DB) $(TIMING_FILES)))
 $(eval $(call layout_stage,3_3_scan_stitch,$(call stage_files,3_3_scan_stitch) $(SCAN_CHAINS),\
 	flow/scan_stitch.tcl,$(GLOBAL_PLACE_DB) $(TIMING_FILES)))
+# Spare clusters, planned on the global placement and placed with the detailed placement
+SPARE_LIST := $(BUILD_DIR)/spares.tsv
+
+$(STAMP_DIR)/spares.stamp: FORCE | $(STITCH_DB)
+	@$(PYTHON) flow/stamp.py $@ --files $(BUILD_DIR)/3_3_scan_stitch.def $(SLICE_SLOTS) scripts/spares.py \
+		scripts/layout_def.py $(PNR_COMMON)
+
+$(SPARE_LIST): $(STAMP_DIR)/spares.stamp
+	mkdir -p $(LOG_DIR)
+	$(PYTHON) scripts/spares.py plan --def $(BUILD_DIR)/3_3_scan_stitch.def --slots $(SLICE_SLOTS) \
+		--settings $(PNR_SETTINGS) --out $@.tmp | tee $(LOG_DIR)/spares_plan.log
+	mv $@.tmp $@
+
 $(eval $(call layout_stage,3_4_place_dp,$(call stage_files,3_4_place_dp) $(PLACED_NETLIST),\
-	flow/place_dp.tcl,$(STITCH_DB) $(SLICE_SLOTS) $(TIMING_FILES)))
+	flow/place_dp.tcl,$(STITCH_DB) $(SLICE_SLOTS) $(SPARE_LIST) $(TIMING_FILES)))
 
 DENSITY_PICTURES := $(BUILD_DIR)/reports/3_2_place_gp_density.png $(BUILD_DIR)/reports/3_4_place_dp_density.png
 
@@ -55,6 +68,15 @@ $(PLACED_PICTURE): $(PLACED_DEF) flow/picture.tcl
 
 $(BUILD_DIR)/reports/%_density.png: $(BUILD_DIR)/%.def flow/picture.tcl
 	$(call run_picture,$<,$@,$(LOG_DIR)/$*_density_picture.log,PICTURE_DENSITY=1)
+
+# Spare clusters against their plan, their share of the cells and their reach
+SPARE_CHECK := $(BUILD_DIR)/reports/check_spares.rpt
+
+$(SPARE_CHECK): $(PLACED_DEF) $(SPARE_LIST) $(PNR_COMMON) scripts/spares.py
+	mkdir -p $(BUILD_DIR)/reports
+	$(PYTHON) scripts/spares.py check --def $(PLACED_DEF) --spares $(SPARE_LIST) --settings $(PNR_SETTINGS) \
+		| tee $@.tmp
+	mv $@.tmp $@
 
 # Floorplan and scan targets held against the placed design
 FLOORPLAN_CHECK := $(BUILD_DIR)/reports/check_floorplan.rpt
@@ -79,7 +101,8 @@ check-floorplan-cases:
 	grep -qF "route_signal_max is M9, above M7" $(BUILD_DIR)/reports/check_floorplan_bad_settings.txt
 	@echo "check_floorplan failed on both bad cases, as it should"
 
-.PHONY: floorplan place-pictures check-floorplan check-floorplan-cases
+.PHONY: floorplan place-pictures check-floorplan check-floorplan-cases check-spares
 floorplan: $(FLOORPLAN_DB)
 place-pictures: $(PLACED_PICTURE) $(DENSITY_PICTURES)
 check-floorplan: $(FLOORPLAN_CHECK)
+check-spares: $(SPARE_CHECK)

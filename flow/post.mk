@@ -108,6 +108,15 @@ $(SCAN_CHAIN_VIEW): $(FINAL_DEF) scripts/scan_chains.py $(PNR_SETTINGS)
 	mkdir -p $(VIEW_DIR)
 	$(PYTHON) scripts/scan_chains.py --def $(FINAL_DEF) --settings $(PNR_SETTINGS) --out $@
 
+# Spare cells for metal-only changes, as the finished block holds them
+SPARE_VIEW := $(VIEW_DIR)/spares.tsv
+
+$(SPARE_VIEW): $(FINAL_DEF) $(SPARE_LIST) scripts/spares.py $(PNR_SETTINGS)
+	mkdir -p $(VIEW_DIR) $(MEASURE_DIR)
+	$(PYTHON) scripts/spares.py check --def $(FINAL_DEF) --spares $(SPARE_LIST) --settings $(PNR_SETTINGS) \
+		| tee $(MEASURE_DIR)/spares.txt
+	cp $(SPARE_LIST) $@
+
 # Liberty models against the routed block under the hand-off SDC of func mode, a session for each
 # subject and corner
 MODEL_COMPARE_DIR    := $(BUILD_DIR)/reports/model_compare
@@ -159,6 +168,8 @@ measure: $(FINAL_DEF) $(FINAL_SPEF)
 		| tee $(MEASURE_DIR)/slice_distance.txt
 	$(PYTHON) scripts/slvt_share.py --def $(FINAL_DEF) --settings $(PNR_SETTINGS) | tee $(MEASURE_DIR)/slvt_share.txt
 	$(PYTHON) scripts/utilisation.py --def $(FINAL_DEF) --settings $(PNR_SETTINGS) | tee $(MEASURE_DIR)/utilisation.txt
+	$(PYTHON) scripts/spares.py check --def $(FINAL_DEF) --spares $(SPARE_LIST) --settings $(PNR_SETTINGS) \
+		| tee $(MEASURE_DIR)/spares.txt
 	$(call run_layout,scripts/clock_tree.tcl,$(MEASURE_DIR)/clock_tree_slow.log,$(call CLOCK_ENV,slow)) \
 		|| { grep -E '^(clock|  )' $(MEASURE_DIR)/clock_tree_slow.log; exit 1; }
 	grep -E '^(clock|  )' $(MEASURE_DIR)/clock_tree_slow.log
@@ -249,6 +260,11 @@ measure-cases:
 	BUILD_DIR=tests/cases/capture CAPTURE_CORNER=slow $(STA) -no_init -no_splash -threads $(THREADS) \
 		-exit scripts/capture_timing.tcl > $(MEASURE_DIR)/capture_bad.log 2>&1 && exit 1 || true
 	grep -q "capture timing: FAIL cannot read tests/cases/capture/final.v" $(MEASURE_DIR)/capture_bad.log
+	! $(PYTHON) scripts/spares.py check --def tests/cases/spares/bad_placed.def --spares tests/cases/spares/spares.tsv \
+		--settings $(PNR_SETTINGS) > $(MEASURE_DIR)/spares_bad.txt
+	while read -r fault; do \
+		grep -qF -- "$$fault" $(MEASURE_DIR)/spares_bad.txt || { echo "not reported: $$fault"; exit 1; }; \
+	done < tests/cases/spares/bad_placed.faults
 	@echo "every measurement failed on its bad case, as it should"
 
 # Sign-off: the whole build from its sources, then the sign-off command and our measurements
@@ -259,7 +275,7 @@ eco: $(ECO_DB)
 finish: $(FINAL_DB)
 gds: $(FINAL_GDS) $(ROUTED_PICTURE)
 views: $(FINAL_GDS) $(VIEW_LEF) $(VIEW_LIBS) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_SDC) $(HANDOFF_SDC) \
-	$(HANDOFF_REPORT) $(SCAN_CHAIN_VIEW)
+	$(HANDOFF_REPORT) $(SCAN_CHAIN_VIEW) $(SPARE_VIEW)
 
 # Our own checks run whatever the sign-off verdict, and the target fails if any fails
 SIGNOFF_FAILED := $(LOG_DIR)/signoff.failed

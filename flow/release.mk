@@ -9,10 +9,10 @@ RELEASE_DRY     := $(findstring n,$(firstword -$(MAKEFLAGS)))
 CLOCK_CORNERS ?= slow fast
 CLOCK_TARGETS := $(addprefix measure-clock-,slow fast)
 
-.PHONY: measure-built measure-slices measure-slvt measure-utilisation measure-clock $(CLOCK_TARGETS) \
+.PHONY: measure-built measure-slices measure-slvt measure-utilisation measure-spares measure-clock $(CLOCK_TARGETS) \
 	check-floorplan-built
 
-measure-built: measure-slices measure-slvt measure-utilisation measure-clock
+measure-built: measure-slices measure-slvt measure-utilisation measure-spares measure-clock
 
 measure-slices:
 	mkdir -p $(MEASURE_DIR)
@@ -26,6 +26,11 @@ measure-slvt:
 measure-utilisation:
 	mkdir -p $(MEASURE_DIR)
 	$(PYTHON) scripts/utilisation.py --def $(FINAL_DEF) --settings $(PNR_SETTINGS) | tee $(MEASURE_DIR)/utilisation.txt
+
+measure-spares:
+	mkdir -p $(MEASURE_DIR)
+	$(PYTHON) scripts/spares.py check --def $(FINAL_DEF) --spares $(SPARE_LIST) --settings $(PNR_SETTINGS) \
+		| tee $(MEASURE_DIR)/spares.txt
 
 measure-clock: $(addprefix measure-clock-,$(CLOCK_CORNERS))
 
@@ -53,7 +58,7 @@ release-scan-chains: $(SCAN_CHAIN_VIEW) views-cases
 RELEASE_CHECKS   := measure-built scan-flush four-state check-floorplan-built drain-access capture-timing \
 	release-model-compare release-scan-chains
 RELEASE_NETLIST_STEPS := scan-flush four-state
-RELEASE_VERDICTS := ^(SIGNOFF |slice distance:|SLVT share:|utilisation:|clock tree at|scan flush|four-state check|check_floorplan:|scan chains:|drain SRAM access:|capture timing: (slow|fast) PASS|[0-9]+ differences over)
+RELEASE_VERDICTS := ^(SIGNOFF |slice distance:|SLVT share:|utilisation:|spare check:|clock tree at|scan flush|four-state check|check_floorplan:|scan chains:|drain SRAM access:|capture timing: (slow|fast) PASS|[0-9]+ differences over)
 
 .PHONY: release release-ready release-steps release-checks release-build release-signoff release-summary
 

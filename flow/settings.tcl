@@ -124,6 +124,30 @@ set slice_tolerance 2.0
 # Placement
 set place_density 0.60
 
+# Spare cells
+# Clusters on a grid over every strip of rows, and a larger one at the middle of each control
+# module, placed and fixed before the clock tree. The mix serves the changes that a block meets after
+# tape-out: a status bit carried into the APB domain (flops, a synchroniser, gates, a read multiplexer
+# input), a control qualified or inverted, a constant changed. Inputs are tied low, outputs open.
+set spare_prefix spare_
+set spare_masters {flop SDFHx1_ASAP7_75t_L inv INVx1_ASAP7_75t_L buf BUFx2_ASAP7_75t_L
+  nand2 NAND2x1_ASAP7_75t_L nor2 NOR2x1_ASAP7_75t_L and2 AND2x2_ASAP7_75t_L or2 OR2x2_ASAP7_75t_L
+  aoi21 AOI21x1_ASAP7_75t_L oai21 OAI21x1_ASAP7_75t_L xor2 XOR2x1_ASAP7_75t_L
+  tielo TIELOx1_ASAP7_75t_L tiehi TIEHIx1_ASAP7_75t_L}
+set spare_cluster {tielo 1 tiehi 1 flop 2 inv 2 nand2 2 nor2 2 aoi21 1 oai21 1}
+set spare_control_cluster {tielo 1 tiehi 1 flop 4 inv 3 nand2 2 nor2 2 and2 1 or2 1 aoi21 1 oai21 1 xor2 1 buf 1}
+set spare_control_modules {u_apb u_cdc u_sequencer u_param_in u_pixel_in u_drain u_norm}
+set spare_grid_pitch 40.0
+set spare_grid_rows 3
+set spare_cluster_rows 4
+set spare_search 12.0
+set spare_slice_clearance 0.5
+# Targets: no row site further than spare_reach um from a spare flop, and at least spare_share of the
+# placed cells spare. The check samples each row every spare_sample um.
+set spare_reach 30.0
+set spare_share 0.01
+set spare_sample 0.27
+
 # Scan chains
 set scan_band_height 2.16
 set scan_sync_first_stage {\mstage1_q\M}

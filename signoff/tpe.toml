@@ -4,10 +4,14 @@ include = "signoff/tpe.limits.toml"
 design = "design.json"
 patience = 3
 
+# The build folder; the metal-only ECO signs off its own with -D build=...
+[vars]
+build = "build/tpe"
+
 [files]
-synth = "build/tpe/1_synth.v"
-def = "build/tpe/final.def"
-gds = "build/tpe/final.gds"
+synth = "$build/1_synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 # The SRAM runs in every simulation from our model of the kit macro, which
 # stores a written word instead of OR-ing it into the old one.
