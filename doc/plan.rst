@@ -444,10 +444,14 @@ flip-flops, clock gates, OCV and uncertainty, is within 5% of the period
 RTL freeze
 ----------
 
-The RTL was frozen at commit 65d02c5, at N = 4. Since then one change went
-in, for release 1.1: each SRAM's clock gate in ``tpe_sram`` (ef6bcb5), called
-for by the power table of release 1.0 (``runs/r13_area_power.rst``), with the
-same cycle counts. Coverage of the bench at the freeze was 100% of lines and
+The RTL was frozen at commit 65d02c5, at N = 4. Since then two changes went
+in, each with the same cycle counts. For release 1.1, each SRAM got a clock
+gate of its own in ``tpe_sram`` (ef6bcb5), called for by the power table of
+release 1.0 (``runs/r13_area_power.rst``). For release 1.2, the data registers
+of the normalization stages in ``tpe_norm`` load only when the stage before
+holds a word, called for by the clock activity table of release 1.1 in the
+same record, with a property check that the change alters no output
+(``tests/README.rst``). Coverage of the bench at the freeze was 100% of lines and
 99.75% of branches, against 90% for both. From the freeze on, a change to ``rtl/`` needs a reason from a
 report, a review finding or a failing test, named in its commit, and the
 coverage check runs in every CI run.

@@ -558,10 +558,14 @@ module tpe_norm #(
         end
     end
 
+    // From here to L8 a stage's data registers load only while the stage
+    // before holds a word, so their clock gates stay shut in bubbles.
     always_ff @(posedge clk) begin
-        if (advance) begin
-            entry_tlast_q     <= previous_tlast_q;
-            entry_row_last_q  <= previous_row_last_q;
+        if (advance & previous_done) begin
+            entry_tlast_q    <= previous_tlast_q;
+            entry_row_last_q <= previous_row_last_q;
+        end
+        if (advance & entry_q) begin
             second_tlast_q    <= entry_tlast_q;
             second_row_last_q <= entry_row_last_q;
         end
@@ -589,9 +593,24 @@ module tpe_norm #(
         end
     end
 
+    // Half bits load on every advance like the valid bits, so a bubble
+    // carries half 0. The property check of the skid register (never full
+    // while L8 holds a second half) relies on it.
     always_ff @(posedge clk) begin
         if (advance) begin
-            l1_half_q     <= second_q;
+            l1_half_q <= second_q;
+            l2_half_q <= l1_half_q;
+            l3_half_q <= l2_half_q;
+            l4_half_q <= l3_half_q;
+            l5_half_q <= l4_half_q;
+            l6_half_q <= l5_half_q;
+            l7_half_q <= l6_half_q;
+            l8_half_q <= l7_half_q;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (advance & (entry_q | second_q)) begin
             l1_tlast_q    <= second_tlast_q;
             l1_row_last_q <= second_row_last_q;
             l1_rsqrt_q    <= token_rsqrt_q;
@@ -618,8 +637,7 @@ module tpe_norm #(
     end
 
     always_ff @(posedge clk) begin
-        if (advance) begin
-            l2_half_q     <= l1_half_q;
+        if (advance & l1_valid_q) begin
             l2_tlast_q    <= l1_tlast_q;
             l2_row_last_q <= l1_row_last_q;
             l2_shift_q    <= l1_shift_q;
@@ -629,7 +647,8 @@ module tpe_norm #(
                 l2_low_q[i]  <= c * $signed({1'b0, l1_rsqrt_q[7:0]});
                 l2_high_q[i] <= c * $signed({1'b0, ~l1_rsqrt_q[14], l1_rsqrt_q[14:8]});
             end
-            l3_half_q     <= l2_half_q;
+        end
+        if (advance & l2_valid_q) begin
             l3_tlast_q    <= l2_tlast_q;
             l3_row_last_q <= l2_row_last_q;
             l3_shift_q    <= l2_shift_q;
@@ -651,8 +670,7 @@ module tpe_norm #(
     end
 
     always_ff @(posedge clk) begin
-        if (advance) begin
-            l4_half_q     <= l3_half_q;
+        if (advance & l3_valid_q) begin
             l4_tlast_q    <= l3_tlast_q;
             l4_row_last_q <= l3_row_last_q;
             for (int i = 0; i < 4; i++) begin
@@ -662,7 +680,8 @@ module tpe_norm #(
                 l4_guard_q[i]    <= |(l3_product_q[i] & (below ^ (below >> 1)));
                 l4_sticky_q[i]   <= |(l3_product_q[i] & (below >> 1));
             end
-            l5_half_q     <= l4_half_q;
+        end
+        if (advance & l4_valid_q) begin
             l5_tlast_q    <= l4_tlast_q;
             l5_row_last_q <= l4_row_last_q;
             for (int i = 0; i < 4; i++) begin
@@ -685,8 +704,7 @@ module tpe_norm #(
     end
 
     always_ff @(posedge clk) begin
-        if (advance) begin
-            l6_half_q     <= l5_half_q;
+        if (advance & l5_valid_q) begin
             l6_tlast_q    <= l5_tlast_q;
             l6_row_last_q <= l5_row_last_q;
             for (int i = 0; i < 4; i++) begin
@@ -696,7 +714,8 @@ module tpe_norm #(
                 l6_high_q[i] <= $signed(l5_u_q[i]) * $signed(gamma[15:8]);
                 l6_beta_q[i] <= l5_half_q ? beta_q[4+i] : beta_q[i];
             end
-            l7_half_q     <= l6_half_q;
+        end
+        if (advance & l6_valid_q) begin
             l7_tlast_q    <= l6_tlast_q;
             l7_row_last_q <= l6_row_last_q;
             for (int i = 0; i < 4; i++) begin
@@ -716,8 +735,7 @@ module tpe_norm #(
     end
 
     always_ff @(posedge clk) begin
-        if (advance) begin
-            l8_half_q     <= l7_half_q;
+        if (advance & l7_valid_q) begin
             l8_tlast_q    <= l7_tlast_q;
             l8_row_last_q <= l7_row_last_q;
             for (int i = 0; i < 4; i++) begin
