@@ -83,7 +83,7 @@ proc find_root {parent item} {
 # The cell or port behind the buffers and inverters of a net, and whether they invert
 proc net_source {net} {
   set inverted 0
-  for {set depth 0} {$depth < 16} {incr depth} {
+  for {set depth 0} {$depth < 64} {incr depth} {
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -98,7 +98,7 @@ proc net_source {net} {
     }
     set net [[$driver findITerm A] getNet]
   }
-  error "net [$net getName] has more than 16 buffers behind it"
+  error "net [$net getName] has more than 64 buffers behind it"
 }
 
 set families [dict create]
