@@ -34,6 +34,7 @@ include flow/pnr.mk
 include flow/post.mk
 include tests/checks.mk
 include flow/release.mk
+include flow/eco.mk
 
 # Layout stages, named by flow/pnr.mk where it sets them
 GLOBAL_PLACE_DB ?= $(BUILD_DIR)/3_2_place_gp.odb
@@ -93,7 +94,7 @@ SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 4
 CI_DIR       := $(BUILD_DIR)/ci
 CI_STEPS     := tools-check ci-lock ci-function ci-drain-access ci-flow-steps ci-early ci-floorplan-cases \
-	ci-measure-cases ci-model ci-ncol
+	ci-measure-cases ci-eco-cases ci-model ci-ncol
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -124,6 +125,8 @@ ci-early: ci-flow
 ci-floorplan-cases: check-floorplan-cases
 
 ci-measure-cases: measure-cases
+
+ci-eco-cases: eco-cases
 
 ci-model:
 	$(PYTHON) -m unittest discover -s model -t model

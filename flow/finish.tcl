@@ -5,7 +5,7 @@ set build_dir $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
 
 set ::clock_tree_built 1
-set stage_input $build_dir/5_3_eco.odb
+set stage_input [expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : "$build_dir/5_3_eco.odb"}]
 source flow/route_timing.tcl
 
 # Plain fillers only: they carry no metal but the rails, so they cannot break spacing to the routed wires

@@ -1,0 +1,35 @@
+Cases of the metal-only ECO
+===========================
+
+``base/`` is a hand-made base build of a block with two registers (``r0_q`` and ``r2_q``),
+two output inverters and one cluster of spare cells, ``c00``, whose inputs are tied to
+``spare_c00_low``. It holds the synthesized netlist, the final netlist after scan swap and
+clock buffering, the DEF and the spare list. ``new_synth.v`` is the changed netlist: it adds
+the register ``r1_q`` (next state ``r0_q & a``), feeds ``r1_q`` into the next state of
+``r2_q`` (``c | r1_q``) and changes the output ``y`` to ``r0_q & c``. ``tiny.map`` is the
+register map that the patch must give.
+
+``make eco-cases`` runs every line below from the project root and leaves its output in
+``$(BUILD_DIR)/eco_cases``. The patch passes on the good case, and each bad case exits with 1
+and prints the message shown as its last line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Last line
+   * - ``--spares base/spares.tsv``
+     - ``eco patch: PASS``
+   * - ``--spares spares_missing.tsv`` (lists ``spare_c00_nand2_9``, which the netlist lacks)
+     - ``eco patch: FAIL spare missing: spare_c00_nand2_9``
+   * - ``--spares spares_short.tsv`` (the list without its flop)
+     - ``eco patch: FAIL needs 1 flop spares, 0 free``
+   * - ``eco_base.py check --base base --record released.sha256``
+     - ``eco base: PASS``
+   * - ``eco_base.py check --base fake_base --record released.sha256``
+     - ``eco base: FAIL tests/cases/eco/fake_base is not the released base``
+
+``released.sha256`` holds the digests of ``base/final.def`` and ``base/final.v``, so it must
+be written again with ``eco_base.py record`` whenever those files change. ``fake_base/`` is
+the base with the D pin of ``r2_q`` moved to another net.
