@@ -548,6 +548,94 @@ register 317 ps too early at SS (200 ps at FF), and at a rising edge of
 ``rst_n`` and ``presetn`` only with the clocks stopped, or at least 0.35 ns
 after a rising edge of either clock at the block's pins.
 
+Spare cells and metal-only changes
+----------------------------------
+
+The block holds 529 spare cells in 40 clusters, about 1% of its placed cells,
+so that a logic change after the base layers are fixed needs only new metal
+and via masks. ``views/spares.tsv`` lists every spare with its master, kind,
+cluster, lower-left corner in micrometres and orientation. Every spare is
+fixed and named ``spare_<cluster>_<kind>_<n>``, so ``spare_*`` finds all of
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 12 40
+
+   * - Kind
+     - Master
+     - Count
+     - Use
+   * - flop
+     - SDFHx1_ASAP7_75t_L
+     - 94
+     - New register or synchronizer stage, in ``clk`` or ``pclk``
+   * - inv
+     - INVx1_ASAP7_75t_L
+     - 87
+     - Inversion, polarity of a spare flop's QN
+   * - nand2, nor2
+     - NAND2x1, NOR2x1
+     - 80 each
+     - A control qualified by another signal
+   * - aoi21, oai21
+     - AOI21x1, OAI21x1
+     - 40 each
+     - An and-or in one stage, such as a set or clear of a sticky bit or a
+       new input of a read multiplexer
+   * - and2, or2, xor2, buf
+     - AND2x2, OR2x2, XOR2x1, BUFx2
+     - 7 each
+     - One in each control unit's cluster
+   * - tielo, tiehi
+     - TIELOx1, TIEHIx1
+     - 40 each
+     - A constant changed; each cluster's tie-low cell also holds the
+       cluster's spare inputs
+
+Thirty-three clusters of 12 cells lie on a grid of about 40 um along every
+strip of rows, three across the height of the core, and one cluster of 19 lies
+at the middle of each control unit (``u_apb``, ``u_cdc``, ``u_sequencer``,
+``u_param_in``, ``u_pixel_in``, ``u_drain`` and ``u_norm``). No row site is
+more than 23.3 um from a spare flop. The slice columns are kept clear.
+
+Every input of a spare, a flop's CLK, SE and SI included, is tied to its
+cluster's tie-low net ``spare_<cluster>_low``, and every output is open. An
+unused spare flop therefore has no clock edge and draws only leakage. A metal
+change takes a pin off the tie net and joins it to the new net, so no cell is
+added, moved or resized.
+
+A spare flop is clocked from a leaf net of the clock tree of its domain
+within a few micrometres, a net that drives register clock pins directly (the
+output of a leaf buffer, or of a clock gate for a register that shares that
+gate's enable). The extra pin adds well under a picosecond to that leaf, and
+its timing is checked at sign-off like any other. To put a used spare flop on
+a scan chain, one link of a nearby chain of the same clock is broken: the
+spare's SI goes to the QN net that drove the next flop's SI, that flop's SI
+goes to the spare's QN, and the spare's SE goes to a nearby branch of
+``scan_en``. The chain is then one flop longer with one more inversion, and
+``views/scan_chains.tsv`` and the test patterns must be regenerated. The
+trial below leaves its new flops off the chains.
+
+A metal-only change can add a few registers and gates of the kinds above near
+a cluster, change a constant, or requalify, invert or reroute a control. It
+cannot change a port or a pin, an SRAM or its connections, the slice
+registers' data path or add logic at the array's speed, since the spares are
+spread thinly and a gate of spares has slow, long wires. It cannot add more
+cells of a kind than a neighbourhood holds, size a cell up or use another
+threshold voltage, and every register that it adds stays outside scan test
+unless it is linked into a chain as described.
+
+``make metal-eco ECO_PATCH=change.patch ECO_MAP=change.map`` runs such a
+change on the release build in ``build/tpe``. It checks the base against the
+digests recorded at the release (``eco/base.sha256``), applies the patch to a
+copy of the RTL, synthesizes it, maps the logic that differs onto the nearest
+free spares, rewires them on the base database, routes only the nets that it
+touched and writes the database, netlist, GDS, SPEF and views under
+``build/eco/tpe``. ``signoff/tpe_eco.toml`` signs the result off against the
+base, with the base layers frozen. The trial change in ``tests/eco/`` adds a
+sticky bit, set when a row is done, to bit 2 of ``CFG_STATUS``.
+
 Power
 -----
 

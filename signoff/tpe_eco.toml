@@ -8,9 +8,9 @@ base = "build/tpe"
 
 [frozen]
 start = "$base/final.def"
+# No exception: a used spare keeps its master and place, and only its pins' nets change, which the
+# base layers do not hold
 keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline"]
-except = ["spare_*"]
-reason = "spare cells are the only cells whose pins an ECO may rewire; none of them moves"
 
 # A new status bit from the core reaches the APB domain through a two-flop synchroniser built of
 # spare flops, which keep their spare names in the changed block
