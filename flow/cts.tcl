@@ -245,8 +245,9 @@ detailed_placement
 
 # Trunk of clk
 # From the pin at the middle of the south edge, each level of the trunk splits east and west at mid
-# height, so that every tap sees the same wire and the same cells. The sinks go to the tap of their
-# strip, and the tree builder grows the leaf trees from the taps.
+# height, and the sinks go to the tap of their strip. Each tap then moves along the trunk to the mean
+# x of its sinks, which are spread unevenly over the strips (the pixel registers of the west strip sit
+# at its west edge). The tree builder grows the leaf trees from the taps.
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_width [expr {[$core dx] / double($dbu)}]
@@ -287,18 +288,38 @@ for {set level 1} {$level <= $cts_trunk_levels} {incr level} {
 set taps $level_nets
 set tap_count [llength $taps]
 set tap_sinks [lrepeat $tap_count 0]
+set tap_sum_x [lrepeat $tap_count 0.0]
 foreach sink $sinks {
   lassign [$sink getAvgXY] found x y
   set strip [expr {int(($x / double($dbu) - $core_left) / $core_width * $tap_count)}]
   set strip [expr {max(0, min($tap_count - 1, $strip))}]
   $sink connect [lindex $taps $strip]
   lset tap_sinks $strip [expr {[lindex $tap_sinks $strip] + 1}]
+  lset tap_sum_x $strip [expr {[lindex $tap_sum_x $strip] + $x}]
 }
-puts "clock trunk: $tap_count taps, sinks west to east: $tap_sinks"
+set tap_x {}
+foreach tap $taps sink_count $tap_sinks sum_x $tap_sum_x {
+  set driver [[$tap getFirstOutput] getInst]
+  lassign [$driver getLocation] x y
+  if {$sink_count > 0} {
+    set x [expr {round($sum_x / $sink_count)}]
+    $driver setLocation $x $y
+  }
+  lappend tap_x [format %.1f [expr {$x / double($dbu)}]]
+}
+puts "clock trunk: $tap_count taps at x $tap_x, sinks west to east: $tap_sinks"
 foreach inst [$block getInsts] {
   if {[string match clk_trunk_* [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]
   }
+}
+
+# Left to itself, the tree builder buffers every trunk net that it may touch: a root buffer beside
+# the pin, one at the branch point of the stub and one in front of each lower trunk cell. The port
+# net and the nets of the upper levels are therefore kept from it, and it balances the taps on their
+# own nets.
+foreach net [lrange $trunk_nets 0 [expr {(1 << $cts_trunk_kept_levels) - 1}]] {
+  set_dont_touch [get_nets [$net getName]]
 }
 detailed_placement
 
@@ -344,6 +365,14 @@ foreach inst $gates {
 }
 puts "clock gates by size: $gate_sizes, $gates_buffered with buffers behind them"
 clock_tree_synthesis {*}$tree_options
+
+# SRAM gates resized after the tree
+# The tree builder balances the SRAM gates at their first size. A faster gate, swapped in after the
+# tree, clocks the SRAMs a few ps ahead of the registers that write them, as sign-off reads the hold
+# of the SRAM inputs from the typical-only view about 2.5 ps below the flow's own timing.
+foreach gate [dict keys $sram_gates] {
+  $gate swapMaster [$db findMaster $cts_sram_gate_final_cell]
+}
 
 # Wider and further spaced wires on the trunk, which runs up to 100 um between cells
 create_ndr -name clock_trunk -width $cts_ndr_width -spacing $cts_ndr_spacing

@@ -154,17 +154,22 @@ set scan_sync_first_stage {\mstage1_q\M}
 
 # Clock tree
 # The trunk is a binary tree along the long axis with 2^levels taps at mid height. Its cells are
-# kept by dont_touch, and the tree builder balances the leaf trees below them.
+# kept by dont_touch, and the tree builder balances the leaf trees below them. The port net and the
+# nets out of the first cts_trunk_kept_levels levels are dont_touch too, so that the builder adds no
+# buffers above the taps' own nets.
 set cts_trunk_levels 2
+set cts_trunk_kept_levels 2
 set cts_trunk_cell BUFx16f_ASAP7_75t_L
 set cts_buffer_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_cell BUFx16f_ASAP7_75t_L
 # Clock gates drive their registers without buffers: sizes tried in order, until the slowest edge
 # at the gate's registers is within cts_gate_slew at SS (about 43 ps at typical, where sign-off
-# allows 60). Each SRAM's gate drives its 25 fF clock pin.
+# allows 60). Each SRAM's gate drives its 25 fF clock pin, balanced at cts_sram_gate_cell and swapped
+# to cts_sram_gate_final_cell after the tree (about 5 ps earlier at FF).
 set cts_gate_cells {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 set cts_gate_slew 65.0
 set cts_sram_gate_cell ICGx3_ASAP7_75t_L
+set cts_sram_gate_final_cell ICGx5_ASAP7_75t_L
 # Skew that the tree builder aims for, in ps
 set cts_tree_skew 20.0
 set cts_cluster_size 20
