@@ -40,7 +40,9 @@ set tap_master TAPCELL_ASAP7_75t_L
 # The kit's hold cells carry xp67 in their names but are delay cells. Hold repair alone takes them,
 # in LVT only, since an SLVT delay cell gives less delay for more leakage.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4* SDFL* ICG*}
-set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# HB1 is left out: its delay at FF is so small that many endpoints took two, where one HB2 or BUFx2
+# serves.
+set hold_cells {HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Floorplan
 set fp_utilisation 0.53
@@ -183,7 +185,9 @@ set cts_skew_limit 50.0
 
 # Timing repair, in ps on top of the SDC uncertainty
 set repair_setup_margin 10.0
-set repair_hold_margin 5.0
+# Hold is repaired to the same margin after the tree, at global route and on the routed block, so
+# that an endpoint lifted to a lower margin early is not lifted again with a second cell at the end.
+set repair_hold_margin 9.0
 
 # Routing
 set route_layer_adjustment 0.25
