@@ -374,6 +374,32 @@ foreach gate [dict keys $sram_gates] {
   $gate swapMaster [$db findMaster $cts_sram_gate_final_cell]
 }
 
+# Gates hung one level higher
+# A register group that loads another group's word directly (wgt_active_q from wgt_shadow_q) has no
+# logic in the path, and its hold follows the few ps by which the tree builder happens to clock it
+# later than its source. Each such gate is moved from its leaf net to the net ahead of the leaf's
+# buffer, so that it is clocked a buffer's delay earlier than its source, and hold needs no cells.
+set gates_raised 0
+foreach gate $gates {
+  set leaf [[$gate findITerm CLK] getNet]
+  set loads [get_pins -of_objects [get_nets -of_objects [get_pins [$gate getName]/GCLK]] -filter "direction == input"]
+  if {![regexp $cts_raised_gate_registers [get_full_name [lindex $loads 0]]]} {
+    continue
+  }
+  set buffer [[$leaf getFirstOutput] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]] || [string match clk_trunk_* [$buffer getName]]} {
+    continue
+  }
+  set parent [[$buffer findITerm A] getNet]
+  if {[$parent isDoNotTouch] || [$leaf isDoNotTouch]} {
+    continue
+  }
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect $parent
+  incr gates_raised
+}
+puts "clock gates raised one level: $gates_raised"
+
 # Wider and further spaced wires on the trunk, which runs up to 100 um between cells
 create_ndr -name clock_trunk -width $cts_ndr_width -spacing $cts_ndr_spacing
 foreach net $trunk_nets {

@@ -172,6 +172,8 @@ set cts_gate_cells {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_
 set cts_gate_slew 65.0
 set cts_sram_gate_cell ICGx3_ASAP7_75t_L
 set cts_sram_gate_final_cell ICGx5_ASAP7_75t_L
+# Gates of the registers that load another group's word directly, hung one level up after the tree
+set cts_raised_gate_registers {wgt_active_q}
 # Skew that the tree builder aims for, in ps
 set cts_tree_skew 20.0
 set cts_cluster_size 20
