@@ -2,6 +2,8 @@
 # is mapped onto the base's spare cells, and only the touched nets are routed again. The base is the
 # release build in $(ECO_BASE), held to the digests recorded at the release.
 
+comma := ,
+
 ECO_PATCH  ?= tests/eco/row_seen.patch
 ECO_MAP    ?= tests/eco/row_seen.map
 ECO_BASE   ?= $(BUILD_DIR)
@@ -13,7 +15,7 @@ ECO_RTL    := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL_FILES))
 ECO_EDITS  := $(ECO_BUILD)/eco/edits.tsv
 SPARE_ECO_DB := $(ECO_BUILD)/5_4_spare_eco.odb
 
-.PHONY: metal-eco eco-base eco-record eco-synth eco-patch eco-layout spare-eco eco-finish eco-cases
+.PHONY: metal-eco eco-signoff eco-base eco-record eco-synth eco-patch eco-layout spare-eco eco-finish eco-cases
 
 eco-base:
 	$(PYTHON) scripts/eco_base.py check --base $(ECO_BASE) --record $(ECO_RECORD)
@@ -54,6 +56,19 @@ spare-eco:
 eco-finish: eco-layout
 	$(MAKE) --no-print-directory BUILD_DIR=$(ECO_BUILD) ECO_DB=$(SPARE_ECO_DB) FINISH_INPUT=$(SPARE_ECO_DB) \
 		-o $(ECO_BUILD)/spares.tsv -o $(ECO_BUILD)/slices.tsv gds views
+
+# Sign-off of the changed block against the base. The bench, coverage, mutants and the rtl check
+# read rtl/, which the change never reaches, so they stay out of this run.
+ECO_CHECKS := frozen,equiv,slack,corners,clocks,crossings,structure,placement,electrical,routing,drc,lvs
+
+eco-signoff:
+	$(SIGNOFF) run signoff/tpe_eco.toml -D build=$(ECO_BUILD) -D base=$(ECO_BASE) --only $(ECO_CHECKS) \
+		-j $(SIGNOFF_JOBS) --out $(ECO_DIR)/signoff 2>&1 | tee $(ECO_DIR)/signoff.log
+	! grep -E '^(FAIL|ERROR) ' $(ECO_DIR)/signoff.log
+	for check in $(subst $(comma), ,$(ECO_CHECKS)); do \
+		grep -qE "^PASS +$$check " $(ECO_DIR)/signoff.log || { echo "eco sign-off: $$check did not pass"; exit 1; }; \
+	done
+	@echo "eco sign-off: PASS ($(ECO_CHECKS))"
 
 metal-eco: eco-finish
 	@echo "metal-eco: $(ECO_BUILD) holds the changed block; sign it off with signoff/tpe_eco.toml -D build=$(ECO_BUILD)"

@@ -56,11 +56,11 @@ release-scan-chains: $(SCAN_CHAIN_VIEW) views-cases
 # Release steps in order. Each writes its output to $(RELEASE_DIR)/STEP.log and its verdict lines
 # to verdicts.txt. release-checks runs our checks alone, on a build that is already there.
 RELEASE_CHECKS   := measure-built scan-flush four-state check-floorplan-built drain-access capture-timing \
-	release-model-compare release-scan-chains
+	release-model-compare release-scan-chains release-eco
 RELEASE_NETLIST_STEPS := scan-flush four-state
-RELEASE_VERDICTS := ^(SIGNOFF |slice distance:|SLVT share:|utilisation:|spare check:|clock tree at|scan flush|four-state check|check_floorplan:|scan chains:|drain SRAM access:|capture timing: (slow|fast) PASS|[0-9]+ differences over)
+RELEASE_VERDICTS := ^(SIGNOFF |slice distance:|SLVT share:|utilisation:|spare check:|clock tree at|scan flush|four-state check|check_floorplan:|scan chains:|drain SRAM access:|capture timing: (slow|fast) PASS|[0-9]+ differences over|eco (base|patch|sign-off):|spare eco:)
 
-.PHONY: release release-ready release-steps release-checks release-build release-signoff release-summary
+.PHONY: release-eco release release-ready release-steps release-checks release-build release-signoff release-summary
 
 release-steps: RELEASE_RUN = release-build release-signoff $(RELEASE_CHECKS)
 release-checks: RELEASE_RUN = $(RELEASE_CHECKS)
@@ -86,6 +86,11 @@ release-steps release-checks:
 	done
 
 release-build: gds views
+
+# The trial metal-only change on the release build, and its sign-off
+release-eco:
+	$(MAKE) --no-print-directory metal-eco
+	$(MAKE) --no-print-directory eco-signoff
 
 # Nothing may be open in a release, so only a plain PASS will do. The sign-off command starts
 # without our make flags, because the faults that it plants run make again.
