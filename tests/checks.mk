@@ -18,7 +18,7 @@ check-netlist-given:
 scan-flush: check-netlist-given
 	rm -rf $(SCAN_FLUSH_DIR)
 	$(PYTHON) $(NETLIST_CHECKS) prepare scan --netlist $(NETLIST) --chains $(SCAN_CHAIN_FILE) \
-		--out $(SCAN_FLUSH_DIR) $(if $(CUT_CHAIN),--cut-chain $(CUT_CHAIN))
+		--settings $(PNR_SETTINGS) --out $(SCAN_FLUSH_DIR) $(if $(CUT_CHAIN),--cut-chain $(CUT_CHAIN))
 	status=0; $(call run_netlist_sim,$(SCAN_FLUSH_DIR),sim.log) || status=$$?; \
 		$(PYTHON) $(NETLIST_CHECKS) judge scan $(SCAN_FLUSH_DIR)/sim.log --status $$status
 

@@ -150,7 +150,18 @@ def read_chains(path):
     return chains
 
 
-def check_chain_members(chains, instances):
+def spare_prefix(path):
+    if not path:
+        raise CheckError("the scan check needs --settings for the spare cells' name prefix")
+    sys.path.insert(0, os.path.join(ROOT, "flow"))
+    from tclsettings import read_settings
+    settings = read_settings(path)
+    if "spare_prefix" not in settings:
+        raise CheckError("%s sets no spare_prefix" % path)
+    return settings["spare_prefix"]
+
+
+def check_chain_members(chains, instances, spare_prefix):
     listed = [name for members in chains.values() for name in members]
     if len(set(listed)) != len(listed):
         raise CheckError("a flop is listed on more than one chain position")
@@ -158,7 +169,9 @@ def check_chain_members(chains, instances):
     if absent:
         raise CheckError("%d chain flops are not in the netlist, first %s" % (len(absent),
                                                                               absent[0]))
-    flops = [name for name, cell in instances.items() if cell.startswith("SDFH")]
+    # Spare flops stay off the chains
+    flops = [name for name, cell in instances.items()
+             if cell.startswith("SDFH") and not name.startswith(spare_prefix)]
     unchained = sorted(set(flops) - set(listed))
     if unchained:
         raise CheckError("%d scan flops of the netlist are on no chain, first %s"
@@ -179,7 +192,7 @@ def prepare(args):
 
     if args.bench == "scan":
         chains = read_chains(args.chains)
-        flops = check_chain_members(chains, instances)
+        flops = check_chain_members(chains, instances, spare_prefix(args.settings))
         print("%d scan flops on %d chains: %s" % (flops, CHAINS, ", ".join(
             "%d" % len(chains[chain]) for chain in range(CHAINS))))
         plusargs = ["+length%d=%d" % (chain, len(chains[chain])) for chain in range(CHAINS)]
@@ -265,6 +278,7 @@ def main():
     setup.add_argument("--netlist", required=True)
     setup.add_argument("--out", required=True)
     setup.add_argument("--chains", help="chain file of the stitching step (scan)")
+    setup.add_argument("--settings", help="layout settings, for the spare cells' name prefix (scan)")
     setup.add_argument("--cut-chain", type=int, choices=range(CHAINS),
                        help="tie one flop's scan input low in the copy, to see the check fail")
     setup.add_argument("--float-output", help="leave a control output undriven in the copy")
