@@ -380,6 +380,7 @@ foreach gate [dict keys $sram_gates] {
 # later than its source. Each such gate is moved from its leaf net to the net ahead of the leaf's
 # buffer, so that it is clocked a buffer's delay earlier than its source, and hold needs no cells.
 set gates_raised 0
+set leaves_removed 0
 foreach gate $gates {
   set leaf [[$gate findITerm CLK] getNet]
   set loads [get_pins -of_objects [get_nets -of_objects [get_pins [$gate getName]/GCLK]] -filter "direction == input"]
@@ -397,8 +398,15 @@ foreach gate $gates {
   [$gate findITerm CLK] disconnect
   [$gate findITerm CLK] connect $parent
   incr gates_raised
+
+  # A leaf that fed only raised gates goes with its buffer
+  if {[llength [$leaf getITerms]] == 1} {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $leaf
+    incr leaves_removed
+  }
 }
-puts "clock gates raised one level: $gates_raised"
+puts "clock gates raised one level: $gates_raised, leaf buffers left without loads removed: $leaves_removed"
 
 # Wider and further spaced wires on the trunk, which runs up to 100 um between cells
 create_ndr -name clock_trunk -width $cts_ndr_width -spacing $cts_ndr_spacing
