@@ -194,7 +194,7 @@ measure-tables:
 		--instances $(SIGNOFF_OUT)/power/instances.tsv --sram-liberty $(SRAM_LIB) --period-ns 0.9375 --macro-mw 2.0 \
 		> $(TABLES_DIR)/power_groups.txt
 	$(PYTHON) scripts/clock_activity.py --activity $(SIGNOFF_OUT)/activity/activity.tcl --netlist $(FINAL_NETLIST) \
-		> $(TABLES_DIR)/clock_activity.txt
+		--spare-prefix $(SPARE_PREFIX) > $(TABLES_DIR)/clock_activity.txt
 	$(call run_layout,scripts/clock_report.tcl,$(TABLES_DIR)/clock_report_slow.log,$(call TABLE_CLOCK_ENV,slow))
 	$(call run_layout,scripts/clock_report.tcl,$(TABLES_DIR)/clock_report_fast.log,$(call TABLE_CLOCK_ENV,fast))
 	@echo "tables in $(TABLES_DIR)"

@@ -157,7 +157,7 @@ def pin_activity(activity, name, pin, master):
     return activity[key]
 
 
-def measure(activity, ports, instances):
+def measure(activity, ports, instances, spare_prefix):
     drivers = {}
     for name, (master, pins) in instances.items():
         for pin, nets in pins.items():
@@ -178,6 +178,9 @@ def measure(activity, ports, instances):
     registers = {}
     for name, (master, pins) in sorted(instances.items()):
         if not re.search(REGISTER, master):
+            continue
+        # Spare flops have their clock tied off and their output open
+        if spare_prefix and name.startswith(spare_prefix):
             continue
         if not pins.get("CLK") or not pins.get("QN"):
             raise Failure(f"register {name} ({master}) has no connected CLK or QN pin")
@@ -281,12 +284,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--activity", required=True, help="activity table written by the sign-off")
     parser.add_argument("--netlist", required=True, help="final netlist of the same build")
+    parser.add_argument("--spare-prefix", default="", help="name prefix of the spare cells, left out")
     args = parser.parse_args()
 
     try:
         activity = read_activity(args.activity)
         ports, instances = read_netlist(args.netlist)
-        registers, srams, rates = measure(activity, ports, instances)
+        registers, srams, rates = measure(activity, ports, instances, args.spare_prefix)
         lines = report(registers, srams, rates, args.activity, args.netlist)
     except Failure as error:
         print(f"clock activity: FAIL {error}")
