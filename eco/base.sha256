@@ -1,2 +1,2 @@
-de3e5774ace5edcb207965bba5eb8c4172f84853461606868940c988ac3f3c78  final.def
-e64eb266cd39467a75d9d01c3d0b336367976914e1507594517c2bf1976989a1  final.v
+cd24ab868f08e6942dba4657973b6c65c67957abd7f1de7d8fd6aaeb45f7cd26  final.def
+05215be214de1bcc0b453d76d86a70e690059e0e0dd3522395e613f0f708f80e  final.v
