@@ -92,12 +92,12 @@ release-eco:
 	$(MAKE) --no-print-directory metal-eco
 	$(MAKE) --no-print-directory eco-signoff
 
-# Nothing may be open in a release, so only a plain PASS will do. The run writes its figures to
-# runs/signoff.csv, the one file that a release may change, to be committed with its run record.
-# The sign-off command starts
+# Nothing may be open in a release, so only a plain PASS will do. The run compares its figures with
+# runs/signoff.csv, which a run of its own (signoff run --record) writes beforehand on the same
+# build. The sign-off command starts
 # without our make flags, because the faults that it plants run make again.
 release-signoff:
-	unset MAKEFLAGS MFLAGS MAKELEVEL; $(call run_signoff,--release --record -j $(SIGNOFF_JOBS),$(LOG_DIR)/signoff_release.log)
+	unset MAKEFLAGS MFLAGS MAKELEVEL; $(call run_signoff,--release -j $(SIGNOFF_JOBS),$(LOG_DIR)/signoff_release.log)
 	grep '^SIGNOFF ' $(LOG_DIR)/signoff_release.log | tail -n 1 | grep -q '^SIGNOFF PASS '
 
 # A release starts from a committed tree and an empty build folder
@@ -121,7 +121,7 @@ release-summary:
 	@wall=$$(sed -n 's/^\s*Elapsed (wall clock) time ([^)]*): //p' $(RELEASE_DIR)/time.txt || true); \
 	peak=$$(sed -n 's/^\s*Maximum resident set size (kbytes): //p' $(RELEASE_DIR)/time.txt || true); \
 	memory="not measured"; if [ -n "$$peak" ]; then memory="$$((peak / 1024)) MB"; fi; \
-	clean=yes; test -z "$$(git status --porcelain -- . ':(exclude)runs/signoff.csv')" || clean=no; \
+	clean=yes; test -z "$$(git status --porcelain)" || clean=no; \
 	failed=$$(cat $(RELEASE_DIR)/failed 2>/dev/null || true); \
 	verdict="RELEASE PASS"; \
 	if [ -n "$$failed" ]; then verdict="RELEASE FAIL at $$failed"; \
