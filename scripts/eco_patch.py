@@ -155,8 +155,8 @@ class Spare:
         self.free = False
 
 
-def read_spares(path):
-    spares = []
+def table_rows(path, widths, what):
+    """Tab-separated rows of a file, comments and blank lines left out."""
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
@@ -165,8 +165,14 @@ def read_spares(path):
         if not line.strip() or line.startswith("#"):
             continue
         fields = line.split("\t")
-        if len(fields) != 7:
-            raise EcoError(f"{path}:{number}: cannot parse spare line: {line.strip()}")
+        if len(fields) not in widths:
+            raise EcoError(f"{path}:{number}: cannot parse {what} line: {line.strip()}")
+        yield number, line, fields
+
+
+def read_spares(path):
+    spares = []
+    for number, line, fields in table_rows(path, (7,), "spare"):
         instance, master, kind, cluster, x, y, _ = fields
         try:
             location = (float(x), float(y))
@@ -1171,16 +1177,7 @@ def write_register_map(path, rows):
 
 def read_register_map(path):
     rows = set()
-    try:
-        lines = open(path).read().splitlines()
-    except OSError as error:
-        raise EcoError(f"cannot read {path}: {error.strerror}")
-    for number, line in enumerate(lines, 1):
-        if not line.strip() or line.startswith("#"):
-            continue
-        fields = line.split("\t")
-        if len(fields) not in (3, 4):
-            raise EcoError(f"{path}:{number}: cannot parse register map line: {line.strip()}")
+    for _, _, fields in table_rows(path, (3, 4), "register map"):
         rows.add(tuple(fields[:3]))
     return rows
 
