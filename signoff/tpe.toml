@@ -136,10 +136,10 @@ max = 5.01
 figure = "placed_cells"
 max = 50000
 
-# 5% below release 1.0 (70.9 mW), on the same workload run and window
+# Release 1.2: at most the figure of release 1.1 (53.74 mW), on the same workload run and window
 [[goal]]
 figure = "power_mw"
-max = 67.3
+max = 53.7
 
 # Room for the chip's flat timing: setup in func at SS, hold in every mode and corner
 [[goal]]
