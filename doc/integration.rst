@@ -43,6 +43,9 @@ the block by its LEF.
        timing with ``final.v`` and the SPEF of the same corner
    * - ``views/scan_chains.tsv``
      - Order, clock and polarity of every scan chain (see Test)
+   * - ``views/spares.tsv``
+     - Every spare cell with its master, kind, cluster, location and
+       orientation (see "Spare cells and metal-only changes")
    * - ``views/constraints/func.sdc``, ``shift.sdc``
      - The project's constraints without ``set_driving_cell``, from which the
        timing models are written. They call the budget helper of the sign-off
@@ -61,8 +64,8 @@ every port delay. The hand-off files write that register's arrival as a
 number instead. Its late arrival is added to each ``-max`` input delay and
 taken from each ``-max`` output delay, and its early arrival is used in the
 same way for ``-min``. For example, the 375 ps pixel budget at SS becomes an
-input delay of 724.39 ps, as the reference register's late arrival is 349.39
-ps. The arrivals differ between corners, so each file holds for its own corner
+input delay of 697.30 ps, as the reference register's late arrival is 322.30
+ps (release run of 464c9ce). The arrivals differ between corners, so each file holds for its own corner
 only, and a session that reads one must load exactly that corner. The files
 source nothing and need only the kit's Liberty, ``final.v`` and the SPEF. The
 header of each names its reference registers and their arrivals.
@@ -75,7 +78,7 @@ rule fails unless every port's worst setup and hold slack equals that of the
 mode's own constraints within 0.01 ps. The rule also fails if a file sources
 anything or names the install, its helper or a reference pin, and
 ``make views-cases`` shows that check failing on a hand-made file. On the
-routed block of the release run of 7e4570d (release 1.1) the four files gave
+routed block of the release run of 464c9ce (release 1.2) the four files gave
 the figures below.
 
 .. list-table::
@@ -89,30 +92,30 @@ the figures below.
      - Largest gap at a port
    * - func
      - SS
-     - 46.81 ps
-     - 29.34 ps
+     - 66.53 ps
+     - 30.44 ps
      - 0.001 ps
    * - func
      - FF
-     - 274.78 ps
-     - 11.01 ps
+     - 281.13 ps
+     - 12.91 ps
      - 0.001 ps
    * - shift
      - SS
-     - 284.69 ps
-     - 36.10 ps
+     - 241.38 ps
+     - 30.44 ps
      - 0.001 ps
    * - shift
      - FF
-     - 576.45 ps
-     - 13.25 ps
-     - 0.000 ps
+     - 577.54 ps
+     - 12.91 ps
+     - 0.001 ps
 
 Each of the 437 ports had the same worst setup and hold slack with the
 hand-off file as with the mode's own constraints. These figures rest on the
 flow's SPEF, whereas the sign-off command extracts its own parasitics, so the
-worst func setup slack at SS reads 46.81 ps here and +52.7 ps at sign-off,
-and the worst FF hold slack 11.01 ps here and +10.2 ps at sign-off.
+worst func setup slack at SS reads 66.53 ps here and +71.9 ps at sign-off,
+and the worst FF hold slack 12.91 ps here and +12.1 ps at sign-off.
 
 Placement and routing
 ---------------------
@@ -142,21 +145,26 @@ Clocks and timing
      - Skew at SS
    * - ``clk``
      - 937.5 ps
-     - 350 ps (338 to 364)
-     - 205 ps (197 to 212)
-     - 26.2 ps
+     - 323 ps (300 to 334)
+     - 191 ps (178 to 199)
+     - 33.4 ps
    * - ``pclk``
      - 10 ns
-     - 160 ps (156 to 162)
-     - 82 ps (79 to 84)
-     - 6.1 ps
+     - 161 ps (157 to 165)
+     - 83 ps (80 to 84)
+     - 7.2 ps
 
 These figures come from ``scripts/clock_tree.tcl`` on the routed block (``make
-measure``) in the release run of 7e4570d (release 1.1, ``runs/r13_area_power.rst``).
-Each clock gate drives its registers directly, and each SRAM is clocked
-through a gate of its own beside its clock pin, which passes the clock only in
-cycles with chip enable. The port registers of ``clk`` lie within 10.0 ps of
-the mean insertion at SS (7.7 ps at FF), so the top should balance its own registers to the mean. The external
+measure``) in the release run of 464c9ce (release 1.2, ``runs/r14_spares_eco.rst``).
+``clk`` enters at the middle of the south edge and runs on a trunk of three
+levels of BUFx16f cells (1, 2 and 4) along the long axis at mid height, on
+wires of twice the width and spacing, to four taps; below them the tree has
+two to four more levels of buffers and clock gates, six to eight in all from
+the port to a register. Each clock gate drives its registers directly, and
+each SRAM is clocked through a gate of its own beside its clock pin, which
+passes the clock only in cycles with chip enable. The port registers of
+``clk`` lie within 16.2 ps of the mean insertion at SS (7.8 ps at FF), so the
+top should balance its own registers to the mean. The external
 delays that the block assumes are the specification's: 375 ps on the pixel
 stream, 470 ps on the parameter stream, 420 ps on the token stream and 4.0 ns
 on APB, with a ``BUFx2_ASAP7_75t_R`` driver and 10 fF of load on every port.
@@ -167,7 +175,7 @@ clocks asynchronous. ``rst_n`` and ``presetn`` are asserted asynchronously
 and synchronized in each domain. They are timed by ``set_max_delay`` alone,
 and each must stay low for at least 43 ``clk`` cycles and 4 ``pclk`` cycles.
 
-At sign-off the worst hold slack inside the block is +10.2 ps at FF. Flat
+At sign-off the worst hold slack inside the block is +12.1 ps at FF. Flat
 timing of the chip can read hold inside a block a few picoseconds worse than
 the block alone, so a top that changes the clock arrival at the block's pins
 should rerun flat timing rather than rely on the models.
@@ -179,8 +187,8 @@ of func mode at that corner. It writes ``reports/model_compare.txt`` and fails
 if any figure is missing. For an input it gives setup and hold, and for an
 output the latest and earliest clock-to-output, each in ps from the clock edge
 at the block's clock pin, as a Liberty model states them. The table below came
-from the routed block of the release run of 7e4570d (release 1.1) and its
-models. The model and the block agree within 0.7 ps on every figure.
+from the routed block of the release run of 464c9ce (release 1.2) and its
+models. The model and the block agree within 0.8 ps on every figure.
 
 .. list-table::
    :header-rows: 1
@@ -196,152 +204,153 @@ models. The model and the block agree within 0.7 ps on every figure.
    * - pixel
      - ``pix_tvalid``
      - Setup
-     - 35.49
-     - 35.45
-     - -4.18
-     - -4.17
+     - 106.21
+     - 106.17
+     - 26.80
+     - 26.80
    * - pixel
      - ``pix_tvalid``
      - Hold
-     - 233.29
-     - 233.13
-     - 147.55
-     - 147.47
+     - 187.94
+     - 187.74
+     - 123.81
+     - 123.69
    * - pixel
      - ``pix_tready``
      - Clock to output, latest
-     - 588.11
-     - 587.88
-     - 333.53
-     - 333.33
+     - 595.14
+     - 594.88
+     - 332.55
+     - 332.28
    * - pixel
      - ``pix_tready``
      - Clock to output, earliest
-     - 503.10
-     - 503.57
-     - 286.96
-     - 287.23
+     - 498.83
+     - 499.29
+     - 285.62
+     - 285.87
    * - parameter
      - ``prm_tvalid``
      - Setup
-     - -97.03
-     - -97.09
-     - -73.46
-     - -73.35
+     - -91.84
+     - -91.88
+     - -71.33
+     - -71.22
    * - parameter
      - ``prm_tvalid``
      - Hold
-     - 218.62
-     - 218.52
-     - 140.00
-     - 139.91
+     - 205.49
+     - 205.30
+     - 136.82
+     - 136.71
    * - parameter
      - ``prm_tready``
      - Clock to output, latest
-     - 525.00
-     - 525.19
-     - 294.77
-     - 294.55
+     - 492.01
+     - 492.46
+     - 278.07
+     - 278.01
    * - parameter
      - ``prm_tready``
      - Clock to output, earliest
-     - 445.29
-     - 445.86
-     - 254.23
-     - 254.43
+     - 414.62
+     - 415.15
+     - 240.11
+     - 240.45
    * - token
      - ``tok_tready``
      - Setup
-     - 47.16
-     - 47.10
-     - 12.84
-     - 12.97
+     - 46.86
+     - 46.82
+     - 9.76
+     - 9.76
    * - token
      - ``tok_tready``
      - Hold
-     - 228.85
-     - 228.97
-     - 147.56
-     - 147.57
+     - 184.28
+     - 184.13
+     - 124.17
+     - 124.08
    * - token
      - ``tok_tvalid``
      - Clock to output, latest
-     - 507.93
-     - 508.12
+     - 561.87
+     - 561.66
+     - 313.52
+     - 313.38
+   * - token
+     - ``tok_tvalid``
+     - Clock to output, earliest
+     - 477.34
+     - 478.07
+     - 272.19
+     - 272.39
+   * - APB
+     - ``apb_psel``
+     - Setup
+     - 280.69
+     - 280.56
+     - 147.64
+     - 147.65
+   * - APB
+     - ``apb_psel``
+     - Hold
+     - 28.01
+     - 27.88
+     - 19.35
+     - 19.26
+   * - APB
+     - ``apb_pready``
+     - Clock to output, latest
+     - 339.37
+     - 339.78
+     - 173.86
+     - 173.90
+   * - APB
+     - ``apb_pready``
+     - Clock to output, earliest
+     - 285.90
+     - 286.40
+     - 149.64
+     - 149.87
+   * - scan
+     - ``scan_in[0]``
+     - Setup
+     - -112.28
+     - -112.30
+     - -86.12
+     - -86.11
+   * - scan
+     - ``scan_in[0]``
+     - Hold
+     - 205.12
+     - 204.90
+     - 134.32
+     - 134.19
+   * - scan
+     - ``scan_out[0]``
+     - Clock to output, latest
+     - 512.01
+     - 512.22
      - 286.55
-     - 286.33
-   * - token
-     - ``tok_tvalid``
-     - Clock to output, earliest
-     - 435.11
-     - 435.69
-     - 247.80
-     - 248.00
-   * - APB
-     - ``apb_psel``
-     - Setup
-     - 307.49
-     - 307.70
-     - 162.56
-     - 162.67
-   * - APB
-     - ``apb_psel``
-     - Hold
-     - 8.51
-     - 8.43
-     - 9.12
-     - 9.04
-   * - APB
-     - ``apb_pready``
-     - Clock to output, latest
-     - 358.67
-     - 359.05
-     - 184.56
-     - 184.59
-   * - APB
-     - ``apb_pready``
-     - Clock to output, earliest
-     - 312.21
-     - 312.89
-     - 160.17
-     - 160.32
-   * - scan
-     - ``scan_in[0]``
-     - Setup
-     - -122.74
-     - -122.80
-     - -94.62
-     - -94.65
-   * - scan
-     - ``scan_in[0]``
-     - Hold
-     - 249.26
-     - 249.18
-     - 150.27
-     - 150.18
-   * - scan
-     - ``scan_out[0]``
-     - Clock to output, latest
-     - 537.34
-     - 537.11
-     - 296.70
-     - 296.55
+     - 286.62
    * - scan
      - ``scan_out[0]``
      - Clock to output, earliest
-     - 457.88
-     - 458.37
-     - 257.25
-     - 257.60
+     - 441.64
+     - 442.09
+     - 250.55
+     - 250.91
 
 A negative setup means that data may arrive after the clock edge at the pin,
-since the clock reaches the registers some 350 ps later at SS. The same
+since the clock reaches the registers some 320 ps later at SS. The same
 insertion gives the long hold and clock-to-output figures.
 
 The model's delay arcs take the top's derates, but its setup and hold tables
 behave as if they already held the 5% derates of the constraints it was
-written from. We timed the SS model and block once more with the derates taken
-out of the hand-off file. The clock-to-output still agreed within 0.7 ps,
+written from. The SS model and block were timed once more with the derates
+taken out of the hand-off file, on a layout before release 1.0 (not repeated
+since). The clock-to-output still agreed within 0.7 ps,
 while the model's setup and hold at the five inputs were 12 to 28 ps more
 pessimistic than the block's. A top that derates every cell by 5%, as the
 hand-off constraints do, therefore reads the block's own figures from the
@@ -354,9 +363,9 @@ The block has 9 scan chains. Chains 0 to 7 are clocked by ``clk`` and chain 8
 by ``pclk``, and no chain mixes the two. The scan flip-flops (SDFHx1 to
 SDFHx4) have only an inverting output, so every flop inverts the data it
 shifts on. The clock tree stage stitches each QN straight to the next SI, and
-hold cells on a link do not invert. In release 1.1 the repairs put inverters
-on a few links of chains 2 to 6, always in pairs (the trace counts 2 to 8
-more inverting stages on those chains than flops), so a chain of an even
+hold cells on a link do not invert. In release 1.2 the repairs put inverters
+on a few links of chains 2, 3, 4, 6 and 7, always in pairs (the trace counts 2
+to 6 more inverting stages on those chains than flops), so a chain of an even
 number of flops still passes data through uninverted, and one of an odd
 number inverts it. ``views/scan_chains.tsv`` gives the polarity at each SI.
 
@@ -425,7 +434,8 @@ number inverts it. ``views/scan_chains.tsv`` gives the polarity at each SI.
      - ``pclk``
      - Inverted
 
-All 10,593 scan flip-flops lie on a chain. ``views/scan_chains.tsv`` lists
+All 10,593 scan flip-flops of the design lie on a chain; the 94 spare
+flip-flops lie on none (see "Spare cells and metal-only changes"). ``views/scan_chains.tsv`` lists
 each chain's flops in order from ``scan_in``, with the polarity at each SI
 against ``scan_in``, for test pattern generation. ``scripts/scan_chains.py``
 traces it in the final DEF from each ``scan_in`` through SI and QN, across any
@@ -433,7 +443,7 @@ buffers and inverters on the links, to ``scan_out``. The order can change
 after the stitch, so it is never copied from the stitcher's list. The trace
 fails if a chain stops short of its ``scan_out``, branches, ends on another
 chain's output or reaches a flop twice. The table comes from the routed block
-of the release run of 7e4570d (release 1.1). The clock tree stage stitches the chains again
+of the release run of 464c9ce (release 1.2). The clock tree stage stitches the chains again
 in the order of the tree, so the order differs from the stitcher's list, and
 ``scan_chains_cts.tsv`` in the build folder holds it. The trace in the final
 DEF gave the same order.
@@ -493,7 +503,7 @@ bypass. The table gives the mode that times each path of capture.
    * - ``rst_n`` and ``presetn`` to the registers, hold
      - ``clk``, ``pclk``
      - none; see below
-   * - ``scan_en`` to the SE pins of 10,593 flops and 748 clock gates
+   * - ``scan_en`` to the SE pins of 10,593 flops and 861 clock gates
      - ``clk``, ``pclk``
      - capture
    * - ``scan_mode``
@@ -523,17 +533,17 @@ the input net unbuffered.
      - ``scan_en`` setup
      - ``scan_en`` hold
    * - SS
-     - 284.69 ps
-     - 29.34 ps
-     - 4,615.72 ps
-     - 59.45 ps
+     - 241.38 ps
+     - 30.44 ps
+     - 4,747.59 ps
+     - 57.76 ps
    * - FF
-     - 576.45 ps
-     - 11.01 ps
-     - 5,191.51 ps
-     - 27.91 ps
+     - 577.54 ps
+     - 12.91 ps
+     - 5,297.67 ps
+     - 25.25 ps
 
-These figures come from the release run of 7e4570d (release 1.1). The worst
+These figures come from the release run of 464c9ce (release 1.2). The worst
 setup is the reset bypass, as in shift. On the layout of release 1.0 the
 check failed: hold of ``scan_en`` at the SE pin of
 ``u_cdc.working_eps_q[27]``, which hung on the input net unbuffered, read
@@ -639,11 +649,11 @@ sticky bit, set when a row is done, to bit 2 of ``CFG_STATUS``.
 Power
 -----
 
-On the sustained workload the block draws 53.7 mW, of which the sign-off
+On the sustained workload the block draws 52.5 mW, of which the sign-off
 command puts 25.6 mW in the eight SRAMs (16.0 mW of it the fixed 2.0 mW per
-SRAM), 6.7 mW in the clock network, 13.6 mW in the registers and 1.1 mW in
-leakage (release run of 7e4570d, release 1.1). The static drop inside the
-block is 0.86% of the supply, with ideal supplies at its M9 pins and each SRAM
+SRAM), 6.8 mW in the clock network, 12.1 mW in the registers and 1.1 mW in
+leakage (release run of 464c9ce, release 1.2). The static drop inside the
+block is 0.88% of the supply, with ideal supplies at its M9 pins and each SRAM
 counted at the specification's 2.0 mW. The drop of the top's grid adds to
 it, and the two together must stay within the chip's budget. Both figures
 rest on the SRAM's typical-only view and are estimates.

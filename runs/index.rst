@@ -177,3 +177,25 @@ SRAMs excluded. Records are in this folder.
      - 0
      - 7,939
      - :doc:`r13_area_power`
+   * - r14
+     - 464c9ce
+     - release 1.2, SIGNOFF PASS under --release
+     - 49,795
+     - +71.9
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 8,073
+     - :doc:`r14_spares_eco`
+   * - r14 ECO
+     - 464c9ce with ``tests/eco/row_seen.patch``
+     - metal-only ECO on the 1.2 base, its sign-off passed
+     - 49,795
+     - +71.9
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 8,073
+     - :doc:`r14_spares_eco`
