@@ -302,8 +302,8 @@ phase falls in the first ``pclk`` cycle after the reset gets one wait state. Bit
      - STATUS
      - RO, core
      - 0
-     - [0] PIX_FRAMING, [1] PIX_ORDER, [2] PRM_KIND, [3] PRM_FRAMING.
-       Sticky until a core reset.
+     - [0] PIX_FRAMING, [1] PIX_ORDER, [2] PRM_KIND, [3] PRM_FRAMING,
+       [4] DRAIN_SAT. Sticky until a core reset.
    * - 0x028
      - ROWS
      - RO, core
@@ -316,6 +316,14 @@ set. A write to a read-only or unmapped offset changes nothing and sets
 in reset, and until their first transfer after it, a read of either returns 0
 with ``apb_pslverr`` set. Otherwise a read returns the core's value as it was at
 most 200 ns earlier.
+
+DRAIN_SAT is set when the drain writes a value of a live column that the INT16
+saturation of the shift and round, or that of the positional add, clipped to
+0x7FFF or 0x8000, so that the written value differs from the exact one (the
+plan gives the arithmetic). It tells software that SHIFT is too small for the
+weights. The columns that are written as zero past channel 191 never set it.
+The normalization pass does not set it, and neither does the INT8 saturation
+of the output.
 
 Configuration crossing
 ----------------------

@@ -44,7 +44,9 @@ Passes
 Drain and normalization
    When the last tile of a pass ends, each accumulator is shifted right by
    SHIFT, rounded half to even, saturated to INT16, added to its positional
-   term with saturation, and written to the drain SRAMs. The per-token sum and
+   term with saturation, and written to the drain SRAMs. A value that either
+   saturation clips sets the sticky status bit DRAIN_SAT, so that software can
+   see a SHIFT too small for the weights. The per-token sum and
    sum of squares are updated at the same time. After the last pass a
    normalization pass reads every token back, normalizes it with the layer-norm
    scale and bias, and sends INT8 channels on the token stream.
@@ -245,6 +247,13 @@ Embedding
 Drain
    ``y = sat16(rhe(a, SHIFT))`` and ``z = sat16(y + pos)``, with ``pos`` the
    INT16 positional term of token ``p`` and channel ``o``. ``z`` is stored.
+   A value is clipped when ``rhe(a, SHIFT)`` lies outside the INT16 range, or
+   when ``y + pos`` does, so that ``z`` differs from ``rhe(a, SHIFT) + pos``.
+   For example, with SHIFT = 1 an accumulator of 65,535 gives
+   ``rhe = 32,768`` and ``y = 32,767``, which is clipped, while -65,537 gives
+   ``rhe = -32,768`` exactly, which is not. A clipped value of a live column
+   sets STATUS.DRAIN_SAT. The columns that are written as zero past channel
+   191 never set it.
 
 Statistics
    For each token, ``S1 = sum of z`` and ``S2 = sum of z^2`` over the 192
@@ -451,7 +460,10 @@ release 1.0 (``runs/r13_area_power.rst``). For release 1.2, the data registers
 of the normalization stages in ``tpe_norm`` load only when the stage before
 holds a word, called for by the clock activity table of release 1.1 in the
 same record, with a property check that the change alters no output
-(``tests/README.rst``). Coverage of the bench at the freeze was 100% of lines and
+(``tests/README.rst``). For release 1.3, the drain reports a clipped value in
+STATUS[4] (DRAIN_SAT), which ``tpe_cdc`` keeps with the other sticky bits and
+sends with them (``tpe_drain``, ``tpe_cdc``, ``tpe_apb``). It is built on the
+base of release 1.2 from its spare cells, in metal and vias alone. Coverage of the bench at the freeze was 100% of lines and
 99.75% of branches, against 90% for both. From the freeze on, a change to ``rtl/`` needs a reason from a
 report, a review finding or a failing test, named in its commit, and the
 coverage check runs in every CI run.
