@@ -119,6 +119,7 @@ module tpe #(
     logic                       drain_last;
     logic                       drain_area;
     logic [NCOL*32-1:0]         drain_data;
+    logic                       drain_sat;
 
     // Positional and norm words
     logic                       pos_valid;
@@ -155,7 +156,7 @@ module tpe #(
     logic [31:0]                cfg_eps;
     logic                       cfg_busy;
     logic                       status_valid;
-    logic [3:0]                 status_flags;
+    logic [4:0]                 status_flags;
     logic [15:0]                status_rows;
 
     tpe_pixel_in u_pixel_in (
@@ -284,6 +285,7 @@ module tpe #(
         .drain_last    (drain_last),
         .drain_area    (drain_area),
         .drain_data    (drain_data),
+        .drain_sat     (drain_sat),
         .pos_valid     (pos_valid),
         .pos_ready     (pos_ready),
         .pos_data      (pos_data),
@@ -372,6 +374,7 @@ module tpe #(
         .err_pix_order   (err_pix_order),
         .err_prm_kind    (err_prm_kind),
         .err_prm_framing (err_prm_framing),
+        .drain_sat       (drain_sat),
         .row_done        (row_done),
         .cfg_valid       (cfg_valid),
         .working_shift   (working_shift),

@@ -27,7 +27,7 @@ module tpe_apb #(
     output logic [31:0] cfg_eps,
     input  logic        cfg_busy,
     input  logic        status_valid,
-    input  logic [3:0]  status_flags,
+    input  logic [4:0]  status_flags,
     input  logic [15:0] status_rows
 );
 
@@ -75,7 +75,7 @@ module tpe_apb #(
             ADDR_EPS:        read_value = eps_q;
             ADDR_CFG_STATUS: read_value = {30'd0, prst_core, cfg_busy};
             ADDR_STATUS: begin
-                read_value = status_valid ? {28'd0, status_flags} : '0;
+                read_value = status_valid ? {27'd0, status_flags} : '0;
                 read_error = ~status_valid;
             end
             ADDR_ROWS: begin

@@ -13,7 +13,7 @@ module tpe_cdc (
     input  logic [31:0] cfg_eps,
     output logic        cfg_busy,
     output logic        status_valid,
-    output logic [3:0]  status_flags,
+    output logic [4:0]  status_flags,
     output logic [15:0] status_rows,
 
     // Core side
@@ -25,6 +25,7 @@ module tpe_cdc (
     input  logic        err_pix_order,
     input  logic        err_prm_kind,
     input  logic        err_prm_framing,
+    input  logic        drain_sat,
     input  logic        row_done,
     output logic        cfg_valid,
     output logic [4:0]  working_shift,
@@ -41,7 +42,7 @@ module tpe_cdc (
     logic [31:0] cfg_hold_eps_q;
     logic        status_request_q;
     logic        status_valid_q;
-    logic [3:0]  status_flags_q;
+    logic [4:0]  status_flags_q;
     logic [15:0] status_rows_q;
 
     // Core side registers
@@ -52,9 +53,9 @@ module tpe_cdc (
     logic [4:0]  working_shift_q;
     logic [31:0] working_eps_q;
     logic        status_acknowledge_q;
-    logic [3:0]  status_hold_flags_q;
+    logic [4:0]  status_hold_flags_q;
     logic [15:0] status_hold_rows_q;
-    logic [3:0]  flags_q;
+    logic [4:0]  flags_q;
     logic [15:0] rows_q;
 
     // Synchronised handshake levels
@@ -171,7 +172,7 @@ module tpe_cdc (
             flags_q <= '0;
             rows_q  <= '0;
         end else begin
-            flags_q <= flags_q | {err_prm_framing, err_prm_kind, err_pix_order, err_pix_framing};
+            flags_q <= flags_q | {drain_sat, err_prm_framing, err_prm_kind, err_pix_order, err_pix_framing};
             if (row_done) begin
                 rows_q <= rows_q + 16'd1;
             end

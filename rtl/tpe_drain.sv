@@ -4,7 +4,9 @@
 // result words through a carry register, and the token's sum and sum of
 // squares go into a 14-entry statistics ring. Results of pass p go to SRAM
 // p mod 2, and its positional words are read from the other SRAM just before
-// the tokens that need them.
+// the tokens that need them. A value that saturation clipped raises drain_sat
+// for one cycle, at the round stage for the shift and round and at the add for
+// the positional term.
 module tpe_drain #(
     parameter int NCOL = 4
 ) (
@@ -26,6 +28,7 @@ module tpe_drain #(
     input  logic                drain_last,
     input  logic                drain_area,
     input  logic [NCOL*32-1:0]  drain_data,
+    output logic                drain_sat,
 
     // Positional and norm words
     input  logic                pos_valid,
@@ -122,10 +125,15 @@ module tpe_drain #(
     logic [NCOL-1:0]              shift_positive_q;
     logic [NCOL-1:0]              shift_negative_q;
     logic [NCOL-1:0]              shift_sign_q;
+    logic [NCOL-1:0]              shift_edge_q;
 
     logic                         round_valid_q;
     logic [3:0]                   round_token_q;
     logic [NCOL-1:0][15:0]        round_q;
+    logic [NCOL-1:0]              live;
+    logic [NCOL-1:0]              round_clip;
+    logic [NCOL-1:0]              add_clip;
+    logic [15:0][15:0]            aligned;
 
     logic                         z_valid_q;
     logic [3:0]                   z_token_q;
@@ -299,6 +307,7 @@ module tpe_drain #(
             shift_positive_q[k] <= shifted[31:15] == 17'h0_0000;
             shift_negative_q[k] <= shifted[31:15] == 17'h1_FFFF;
             shift_sign_q[k]     <= in_data_q[k][31];
+            shift_edge_q[k]     <= shifted[31:16] == 16'hFFFF;
         end
     end
 
@@ -330,6 +339,40 @@ module tpe_drain #(
         end
     end
 
+    // Saturation status. Below the range only a value of -32769 that rounds up
+    // is written exactly, as 0x8000.
+    always_comb begin
+        for (int k = 0; k < NCOL; k++) begin
+            logic up;
+            logic near;
+            up   = shift_guard_q[k] & (shift_sticky_q[k] | shift_low_q[k][0]);
+            near = (shift_low_q[k] == 16'h7FFF) & up;
+            live[k] = ~(window_last_q & (k >= LIVE_LAST));
+            if (shift_positive_q[k]) begin
+                round_clip[k] = near;
+            end else if (shift_negative_q[k]) begin
+                round_clip[k] = 1'b0;
+            end else begin
+                round_clip[k] = ~(shift_edge_q[k] & near);
+            end
+        end
+    end
+
+    always_comb begin
+        logic [15:0][15:0] lanes;
+        lanes   = {pos_high_q, pos_low_q};
+        aligned = lanes >> (16 * 3'(round_token_q * 4'(NCOL)));
+        for (int k = 0; k < NCOL; k++) begin
+            /* verilator lint_off UNUSEDSIGNAL */
+            logic [16:0] total;
+            /* verilator lint_on UNUSEDSIGNAL */
+            total = {round_q[k][15], round_q[k]} + {aligned[k][15], aligned[k]};
+            add_clip[k] = total[16] != total[15];
+        end
+    end
+
+    assign drain_sat = (shift_valid_q & |(live & round_clip)) | (round_valid_q & |(live & add_clip));
+
     // Positional add with saturation. Columns past channel 191 in the last
     // pass are written as zero, which also keeps them out of the statistics.
     always_ff @(posedge clk) begin
@@ -341,12 +384,6 @@ module tpe_drain #(
     end
 
     always_ff @(posedge clk) begin
-        logic [2:0]          offset;
-        logic [15:0][15:0]   lanes;
-        logic [15:0][15:0]   aligned;
-        offset  = 3'(round_token_q * 4'(NCOL));
-        lanes   = {pos_high_q, pos_low_q};
-        aligned = lanes >> (16 * offset);
         z_token_q <= round_token_q;
         for (int k = 0; k < NCOL; k++) begin
             logic [16:0] total;
