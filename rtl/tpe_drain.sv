@@ -5,8 +5,7 @@
 // squares go into a 14-entry statistics ring. Results of pass p go to SRAM
 // p mod 2, and its positional words are read from the other SRAM just before
 // the tokens that need them. A value that saturation clipped raises drain_sat
-// for one cycle, at the round stage for the shift and round and at the add for
-// the positional term.
+// for a cycle, one cycle after the round stage or the positional add that clipped it.
 module tpe_drain #(
     parameter int NCOL = 4
 ) (
@@ -133,6 +132,8 @@ module tpe_drain #(
     logic [NCOL-1:0]              live;
     logic [NCOL-1:0]              round_clip;
     logic [NCOL-1:0]              add_clip;
+    logic [NCOL-1:0]              round_clip_q;
+    logic [NCOL-1:0]              add_clip_q;
     logic [15:0][15:0]            aligned;
 
     logic                         z_valid_q;
@@ -339,21 +340,23 @@ module tpe_drain #(
         end
     end
 
-    // Saturation status. Below the range only a value of -32769 that rounds up
-    // is written exactly, as 0x8000.
+    // Saturation status. A positive value clips where rounding carries into bit
+    // 15. Below the range only -32769 rounded up is written exactly, as 0x8000.
     always_comb begin
         for (int k = 0; k < NCOL; k++) begin
-            logic up;
-            logic near;
-            up   = shift_guard_q[k] & (shift_sticky_q[k] | shift_low_q[k][0]);
-            near = (shift_low_q[k] == 16'h7FFF) & up;
+            logic        up;
+            /* verilator lint_off UNUSEDSIGNAL */
+            logic [15:0] rounded;
+            /* verilator lint_on UNUSEDSIGNAL */
+            up      = shift_guard_q[k] & (shift_sticky_q[k] | shift_low_q[k][0]);
+            rounded = shift_low_q[k] + 16'(up);
             live[k] = ~(window_last_q & (k >= LIVE_LAST));
             if (shift_positive_q[k]) begin
-                round_clip[k] = near;
+                round_clip[k] = rounded[15];
             end else if (shift_negative_q[k]) begin
                 round_clip[k] = 1'b0;
             end else begin
-                round_clip[k] = ~(shift_edge_q[k] & near);
+                round_clip[k] = ~(shift_edge_q[k] & rounded[15]);
             end
         end
     end
@@ -371,7 +374,14 @@ module tpe_drain #(
         end
     end
 
-    assign drain_sat = (shift_valid_q & |(live & round_clip)) | (round_valid_q & |(live & add_clip));
+    // Registers a column keep each clip apart from the OR of all columns, since
+    // the add's overflow comes late in the cycle. The flags may see it a cycle later.
+    always_ff @(posedge clk) begin
+        round_clip_q <= {NCOL{shift_valid_q}} & live & round_clip;
+        add_clip_q   <= {NCOL{round_valid_q}} & live & add_clip;
+    end
+
+    assign drain_sat = |{round_clip_q, add_clip_q};
 
     // Positional add with saturation. Columns past channel 191 in the last
     // pass are written as zero, which also keeps them out of the statistics.
