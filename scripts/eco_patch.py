@@ -8,7 +8,7 @@ import os
 import sys
 import traceback
 
-from eco_liberty import EcoError, flop_roles, read_liberty, truth_table, variables
+from eco_liberty import EcoError, flop_roles, projection, read_liberty, truth_table, variables
 from eco_netlist import Design, Instance, plain, read_def, read_verilog
 from eco_simulate import Patterns, Simulation, exhaustive, register_keys, trace_clock
 
@@ -424,15 +424,256 @@ class Patch:
         self.hashed = {}
 
     def reachable(self, roots):
-        seen = set()
-        stack = [key for key, _ in roots]
+        """Keys behind the roots, each after its inputs."""
+        order, seen = [], set()
+        for root, _ in roots:
+            stack = [(root, False)]
+            while stack:
+                key, done = stack.pop()
+                if done:
+                    order.append(key)
+                    continue
+                if key in seen:
+                    continue
+                seen.add(key)
+                stack.append((key, True))
+                stack.extend((child, False) for child in reversed(self.nodes[key].inputs) if child not in seen)
+        return order
+
+
+# Wide AND and OR terms, rebuilt from base nets that already hold part of them
+
+CUBE_LIMIT = 20
+DIVISOR_DEPTH = 6
+DIVISOR_CONE = 400
+
+
+def leaf_table(patch, key, position, memo, mask):
+    """Truth table of a patch node over the base leaves numbered by position, or None where the node
+    reaches a register state."""
+    if key in memo:
+        return memo[key]
+    node = patch.nodes[key]
+    if node.kind == "base":
+        value = projection(position[key], len(position))
+    elif node.kind == "const":
+        value = 0
+    elif node.kind == "state":
+        value = None
+    else:
+        inputs = [leaf_table(patch, child, position, memo, mask) for child in node.inputs]
+        if any(item is None for item in inputs):
+            value = None
+        else:
+            value = 0
+            for row in range(row_count(len(inputs))):
+                if node.table >> row & 1:
+                    term = mask
+                    for index, item in enumerate(inputs):
+                        term &= item if row >> index & 1 else ~item
+                    value |= term
+            value &= mask
+    memo[key] = value
+    return value
+
+
+def cube_literals(table, count):
+    """{leaf position: wanted value} where the table is 1 in exactly one row (an AND of literals)."""
+    if table == 0 or table & (table - 1):
+        return None
+    row = table.bit_length() - 1
+    return {index: row >> index & 1 for index in range(count)}
+
+
+class Divisors:
+    """Base nets that are an AND of literals of given base nets, found forward from those nets."""
+
+    def __init__(self, simulation):
+        self.simulation = simulation
+        self.by_output = simulation.by_output()
+        self.fanout = {}
+        for item in simulation.order:
+            for net in item[2]:
+                self.fanout.setdefault(net, []).append(item[3])
+
+    def closed_cone(self, net, leaves):
+        """Items of the cone of net cut at leaves, and its support, or None where it reaches other sources."""
+        seen, items, support, stack = set(), [], set(), [net]
         while stack:
-            key = stack.pop()
-            if key in seen:
+            current = stack.pop()
+            if current in seen:
                 continue
-            seen.add(key)
-            stack.extend(self.nodes[key].inputs)
-        return [key for key in self.nodes if key in seen]
+            seen.add(current)
+            if current in leaves:
+                support.add(current)
+                continue
+            item = self.by_output.get(current)
+            if item is None or len(items) >= DIVISOR_CONE:
+                return None
+            items.append(item)
+            stack.extend(item[2])
+        return items, support
+
+    def table(self, items, support):
+        order = sorted(support)
+        mask = (1 << (1 << len(order))) - 1
+        values = {net: projection(index, len(order)) for index, net in enumerate(order)}
+        position = self.simulation.position
+        for _, function, inputs, output in sorted(items, key=lambda item: position[item[3]]):
+            arguments = [values[net] for net in inputs]
+            values[output] = arguments[0] if function is None else function(mask, *arguments)
+        return order, values, mask
+
+    def find(self, literals):
+        """[(net, inverted, covered leaf nets)] of base nets whose value (complemented where inverted)
+        is the AND of a subset of the literals {leaf net: wanted value}."""
+        leaves = set(literals)
+        frontier, reached = set(leaves), set()
+        for _ in range(DIVISOR_DEPTH):
+            frontier = {output for net in frontier for output in self.fanout.get(net, ())} - reached
+            reached |= frontier
+        found = []
+        for net in reached:
+            cone = self.closed_cone(net, leaves)
+            if cone is None or len(cone[1]) < 2 or len(cone[1]) > SUPPORT_LIMIT:
+                continue
+            order, values, mask = self.table(*cone)
+            for inverted in (False, True):
+                value = values[net] ^ (mask if inverted else 0)
+                cube = cube_literals(value, len(order))
+                if cube and all(literals[leaf] == cube[index] for index, leaf in enumerate(order)):
+                    found.append((net, inverted, set(order)))
+        return found
+
+
+def divide_cubes(patch, edges, divisors):
+    """Rebuilds each wide AND (or OR) of base leaves in the patch from base nets that hold part of it,
+    where that takes fewer gates. Returns the replaced node keys and their new edges."""
+    replaced = {}
+    keys = [key for key in patch.reachable(edges) if patch.nodes[key].kind == "gate"]
+    leaf_sets = {}
+    for key in keys:
+        stack, leaves, seen = [key], set(), set()
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            node = patch.nodes[current]
+            if node.kind == "base":
+                leaves.add(current)
+            stack.extend(node.inputs)
+        leaf_sets[key] = (leaves, seen)
+    for key in sorted(keys, key=lambda item: -len(leaf_sets[item][0])):
+        leaves, cone = leaf_sets[key]
+        if len(leaves) < 5 or len(leaves) > CUBE_LIMIT or any(item in replaced for item in cone):
+            continue
+        order = sorted(leaves, key=lambda item: patch.rank[item])
+        position = {leaf: index for index, leaf in enumerate(order)}
+        mask = (1 << (1 << len(order))) - 1
+        table = leaf_table(patch, key, position, {}, mask)
+        if table is None:
+            continue
+        complement = False
+        cube = cube_literals(table, len(order))
+        if cube is None:
+            cube = cube_literals(table ^ mask, len(order))
+            complement = True
+        if cube is None:
+            continue
+        nets = {patch.nodes[leaf].group[0]: leaf for leaf in order}
+        literals = {net: cube[position[leaf]] for net, leaf in nets.items()}
+        uncovered = set(literals)
+        chosen = []
+        for net, inverted, covered in sorted(divisors.find(literals), key=lambda item: -len(item[2])):
+            if len(covered & uncovered) >= 2:
+                chosen.append((net, inverted))
+                uncovered -= covered
+        terms = len(chosen) + len(uncovered)
+        gates = sum(1 for item in cone if patch.nodes[item].kind == "gate")
+        if not chosen or terms - 1 >= gates:
+            continue
+        inputs = [(patch.base([net])[0], inverted) for net, inverted in chosen]
+        inputs += [(nets[net], literals[net] == 0) for net in sorted(uncovered, key=lambda item: patch.rank[nets[item]])]
+        while len(inputs) > 1:
+            inputs = [patch.gate(inputs[index:index + 2], AND_TABLE) if index + 1 < len(inputs) else inputs[index]
+                      for index in range(0, len(inputs), 2)]
+        replaced[key] = (inputs[0][0], inputs[0][1] ^ complement)
+    for node in list(patch.nodes.values()):
+        for index, child in enumerate(node.inputs):
+            if child in replaced and replaced[child][0] not in node.inputs:
+                new_key, inverted = replaced[child]
+                node.inputs[index] = new_key
+                if inverted:
+                    node.table = flip_input(node.table, len(node.inputs), index)
+    patch.hashed = {}
+    return replaced
+
+
+def and_factors(patch, edge, factors, seen):
+    """Factors of an edge read as an AND: through every gate whose output (with the edge's polarity)
+    is 1 in exactly one row of its table, down to base leaves and other gates."""
+    key, inverted = edge
+    node = patch.nodes[key]
+    if node.kind == "gate" and edge not in seen:
+        arity = len(node.inputs)
+        table = node.table ^ (full(arity) if inverted else 0)
+        if table and not table & (table - 1):
+            seen.add(edge)
+            row = table.bit_length() - 1
+            for index, child in enumerate(node.inputs):
+                and_factors(patch, (child, not row >> index & 1), factors, seen)
+            return factors
+    factors.append(edge)
+    return factors
+
+
+def divide_roots(patch, edges, divisors):
+    """Rebuilds each edge that is an AND of many base leaves and other terms from base nets that hold
+    part of it, where that takes fewer gates. Returns {old edge: new edge}."""
+    rebuilt = {}
+    for edge in edges:
+        if edge in rebuilt or patch.nodes[edge[0]].kind != "gate":
+            continue
+        for polarity in (False, True):
+            target = (edge[0], edge[1] ^ polarity)
+            factors = and_factors(patch, target, [], set())
+            literals = {}
+            for key, inverted in factors:
+                if patch.nodes[key].kind == "base":
+                    literals[patch.nodes[key].group[0]] = 0 if inverted else 1
+            if len(literals) < 5 or len(literals) > CUBE_LIMIT:
+                continue
+            uncovered = set(literals)
+            chosen = []
+            for net, inverted, covered in sorted(divisors.find(literals), key=lambda item: -len(item[2])):
+                if len(covered & uncovered) >= 2:
+                    chosen.append((net, inverted))
+                    uncovered -= covered
+            if not chosen:
+                continue
+            others = [factor for factor in factors if patch.nodes[factor[0]].kind != "base"]
+            inputs = [patch.base([net])[0] for net, _ in chosen]
+            inputs = [(key, inverted) for key, (_, inverted) in zip(inputs, chosen)]
+            inputs += [(patch.base([net])[0], literals[net] == 0) for net in sorted(uncovered)]
+            inputs += others
+            old_gates = sum(1 for key in patch.reachable([edge]) if patch.nodes[key].kind == "gate")
+            other_gates = sum(1 for key in patch.reachable(others) if patch.nodes[key].kind == "gate")
+            if len(inputs) - 1 + other_gates >= old_gates:
+                continue
+            while len(inputs) > 1:
+                inputs = [patch.gate(inputs[index:index + 2], AND_TABLE) if index + 1 < len(inputs) else inputs[index]
+                          for index in range(0, len(inputs), 2)]
+            rebuilt[edge] = (inputs[0][0], inputs[0][1] ^ polarity)
+            break
+    return rebuilt
+
+
+def substitute(edge, replaced):
+    if edge[0] in replaced:
+        new_key, inverted = replaced[edge[0]]
+        return (new_key, edge[1] ^ inverted)
+    return edge
 
 
 # Cutting the new cones at nets of the base
@@ -464,6 +705,16 @@ class Context:
         self.key = tuple(sorted(self.overrides.items()))
 
 
+def added_fanout(simulation, registers):
+    """Nets of the new netlist that an added register reaches through logic."""
+    tainted = {net for net, source in simulation.sources.items()
+               if source[0] == "state" and source[1] in registers}
+    for _, _, inputs, output in simulation.order:
+        if any(net in tainted for net in inputs):
+            tainted.add(output)
+    return tainted
+
+
 def base_index(base, simulation, spare_instances):
     """{signature: [nets]} of the base nets that patch logic may take as inputs: no constants,
     clock nets or spare outputs."""
@@ -489,6 +740,7 @@ class Cutter:
         self.patch = patch
         self.mask = new_simulations[0].mask
         self.memo = {}
+        self.tainted = added_fanout(new_simulations[0], new_registers)
         self.proved = 0
         self.sampled = 0
         self.expanded = 0
@@ -515,6 +767,9 @@ class Cutter:
         return True
 
     def cut(self, net, context):
+        # A net behind an added register has no equal in the base, however alike the patterns
+        if net in self.tainted:
+            return None
         value = self.value(net, 0, context)
         for inverted in (False, True):
             candidates = self.index.get(value ^ (self.mask if inverted else 0), [])[:CANDIDATE_LIMIT]
@@ -728,6 +983,8 @@ class Layout:
         self.taken = set()
         self.nets = []
         self.edits = []
+        self.linked = set()
+        self.scan_links = []
 
     def instance_location(self, instance):
         entry = self.placement.components.get(instance)
@@ -857,6 +1114,26 @@ def lay_out(patch, roots, cells, ports, layout, leaves):
         cell.spare = layout.nearest_spare(cell.kind, points)
         waiting.remove(cell)
 
+    # The greedy order leaves early cells far from pins placed after them: move each cell to the free
+    # spare of its kind nearest to all its pins until no move shortens the wires
+    for _ in range(8):
+        moved = 0
+        for cell in cells:
+            points = points_of(cell)
+            if not points:
+                continue
+            current = sum(distance(cell.spare.location, point) for point in points)
+            layout.taken.discard(cell.spare.instance)
+            best = layout.nearest_spare(cell.kind, points)
+            if sum(distance(best.location, point) for point in points) < current - 0.5:
+                cell.spare = best
+                moved += 1
+            else:
+                layout.taken.discard(best.instance)
+                layout.taken.add(cell.spare.instance)
+        if not moved:
+            break
+
     # Nets of the signals that spares drive
     net_of = {}
     for cell in cells:
@@ -898,7 +1175,7 @@ def lay_out(patch, roots, cells, ports, layout, leaves):
             domain = leaves.get(cell.clock)
             if not domain:
                 raise EcoError(f"no ungated leaf clock net of {cell.clock} for {cell.register}")
-            net, _ = min(domain, key=lambda item: distance(item[1], cell.spare.location))
+            net = choose_link(layout, cell, {net for net, _ in domain})
             cell.clock_net = net
             layout.connect(instance, layout.flop_clock, layout.def_net(base.net_names[net]))
         layout.connect(instance, cell.output_pin, net_of[cell.output])
@@ -908,6 +1185,71 @@ def lay_out(patch, roots, cells, ports, layout, leaves):
             location = layout.instance_location(root.instance)
             net = net_for(root.edge, location, None)
             layout.connect(layout.def_instance(root.instance), root.data_pin, net)
+
+    for cell in cells:
+        if cell.kind == "flop":
+            link_scan(layout, cell, net_of[cell.output])
+
+
+# Scan links
+
+SCAN_IN, SCAN_ENABLE = "SI", "SE"
+
+
+def scan_links(base, spare_instances):
+    """[(driver instance, driver pin, net, load instance)] of every chain link from a flop's output
+    straight to the next flop's SI, with no buffer between."""
+    links = []
+    for instance, (cell, connections) in base.cells.items():
+        if cell.kind != "flop" or instance in spare_instances or SCAN_IN not in cell.pins:
+            continue
+        net = connections.get(SCAN_IN)
+        driver = base.driver.get(net)
+        if driver is None or driver[0] != "cell":
+            continue
+        driver_cell = base.cells[driver[1]][0]
+        if driver_cell.kind == "flop" and driver[1] not in spare_instances:
+            links.append((driver[1], driver[2], net, instance))
+    return links
+
+
+def choose_link(layout, cell, domain):
+    """Leaf clock net of a used spare flop, with the chain link that it joins: the nearest link from a
+    flop's output straight to the next flop's SI where both flops hang on one leaf net of the spare's
+    clock. The spare takes that leaf, so the new links have no skew to hold against."""
+    base = layout.base
+    clock = layout.flop_clock
+    best = None
+    for driver, pin, net, load in layout.scan_links:
+        if (driver, load) in layout.linked:
+            continue
+        leaf = base.cells[driver][1].get(clock)
+        if leaf not in domain or base.cells[load][1].get(clock) != leaf:
+            continue
+        span = distance(layout.instance_location(driver), cell.spare.location) \
+            + distance(layout.instance_location(load), cell.spare.location)
+        if best is None or span < best[0]:
+            best = (span, driver, net, load, leaf)
+    if best is None:
+        raise EcoError(f"no chain link between two flops of one leaf clock net of {cell.clock} for {cell.register}")
+    span, driver, net, load, leaf = best
+    layout.linked.add((driver, load))
+    cell.scan_link = (driver, load, span, net)
+    return leaf
+
+
+def link_scan(layout, cell, output_net):
+    """Puts a used spare flop on its chain link: its SI takes the first flop's output, the second
+    flop's SI takes the spare's output, and its SE joins the second flop's scan enable branch."""
+    base = layout.base
+    driver, load, _, net = cell.scan_link
+    enable = base.cells[load][1].get(SCAN_ENABLE)
+    if enable is None:
+        raise EcoError(f"chain flop {load} has no {SCAN_ENABLE} connection")
+    instance = layout.def_instance(cell.spare.instance)
+    layout.connect(instance, SCAN_IN, layout.def_net(base.net_names[net]))
+    layout.connect(instance, SCAN_ENABLE, layout.def_net(base.net_names[enable]))
+    layout.connect(layout.def_instance(load), SCAN_IN, output_net)
 
 
 # Key points
@@ -958,6 +1300,38 @@ def compare_keys(new_points, base_points, synth_points):
     return changed, added, owned
 
 
+def reaching_added(simulation, added, changed):
+    """Key points of the base whose cone in the new netlist reaches an added register. Patterns can
+    miss a change that only a rare input reaches (one register address of 1,024), so these are
+    taken as changed whatever the patterns say."""
+    names = {point[1] for point in added}
+    design = simulation.design
+    keys = register_keys_cached(simulation)
+    found = []
+    for name, key in sorted(keys.items()):
+        point = ("register", name)
+        if name in names or point in changed:
+            continue
+        nets = [key["d"]]
+        for gate in key["gates"]:
+            cell, connections = design.cells[gate]
+            nets += [connections[pin] for pin in (cell.gate_roles["enable"], cell.gate_roles["test"])
+                     if pin and pin in connections]
+        _, leaves = simulation.cone(nets)
+        sources = [simulation.sources.get(leaf) for leaf in leaves]
+        if any(source and source[0] == "state" and source[1] in names for source in sources):
+            found.append(point)
+    for bit, (direction, net) in sorted(design.port_nets.items()):
+        point = ("port", bit)
+        if direction != "output" or point in changed:
+            continue
+        _, leaves = simulation.cone([net])
+        sources = [simulation.sources.get(leaf) for leaf in leaves]
+        if any(source and source[0] == "state" and source[1] in names for source in sources):
+            found.append(point)
+    return found
+
+
 # Roots of the patch
 
 ITE_TABLE = 0b11011000
@@ -971,7 +1345,10 @@ def enable_edge(cutter, simulation, register):
         cell, connections = design.cells[gate]
         term = cutter.resolve(connections[cell.gate_roles["enable"]])
         test = cell.gate_roles["test"]
-        if test and test in connections:
+        # A spare flop goes on a chain with its SE on the scan enable, so a test enable held low in
+        # function adds nothing to its next state
+        held = {design.port_nets[name][1] for name in held_low(design)}
+        if test and test in connections and connections[test] not in held:
             term = cutter.patch.gate([term, cutter.resolve(connections[test])], OR_TABLE)
         edge = cutter.patch.gate([edge, term], AND_TABLE)
     return edge
@@ -1217,12 +1594,14 @@ def run(args, report):
     synth_points = key_points(synth_simulations)
     new_points = key_points(new_simulations)
     changed, added, owned = compare_keys(new_points, base_points, synth_points)
+    reached = reaching_added(new_simulations[0], added, changed)
+    changed += reached
     removed = [point for point in base_points if point[0] == "register" and point not in new_points]
     registers = sum(1 for point in new_points if point[0] == "register")
     report.add(f"key points: {registers} registers and {len(new_points) - registers} output ports "
                f"on {len(SEEDS)} x {PATTERN_COUNT} patterns")
-    report.add(f"key points changed: {len(changed)}, added: {len(added)}, registers removed: {len(removed)}, "
-               f"set by the flow: {len(owned)}")
+    report.add(f"key points changed: {len(changed)} ({len(reached)} of them found by their cone alone), "
+               f"added: {len(added)}, registers removed: {len(removed)}, set by the flow: {len(owned)}")
     for point in sorted(changed + added):
         report.add(f"  {'added' if point in added else 'changed'} {point[0]} {point[1]}")
 
@@ -1249,6 +1628,16 @@ def run(args, report):
                 continue
             if edge is not None:
                 previous[root.name] = edge
+    divisors = Divisors(base_simulations[0])
+    replaced = divide_cubes(patch, [root.edge for root in roots] + list(previous.values()), divisors)
+    for root in roots:
+        root.edge = substitute(root.edge, replaced)
+    previous = {name: substitute(edge, replaced) for name, edge in previous.items()}
+    rebuilt = divide_roots(patch, [root.edge for root in roots] + list(previous.values()), divisors)
+    for root in roots:
+        root.edge = rebuilt.get(root.edge, root.edge)
+    previous = {name: rebuilt.get(edge, edge) for name, edge in previous.items()}
+    report.add(f"wide terms rebuilt from base nets: {len(replaced)} inside the patch, {len(rebuilt)} at its roots")
     patch.absorb([root.edge for root in roots] + list(previous.values()))
     cells, used, ports, storage = best_mapping(patch, roots, kinds, free)
     for root in roots:
@@ -1272,6 +1661,7 @@ def run(args, report):
     # Spares, clocks and edits
     layout = Layout(base, placement, spares)
     layout.flop_clock = kinds["flop"].roles["clock"] if "flop" in kinds else None
+    layout.scan_links = scan_links(base, spare_instances)
     lay_out(patch, roots, cells, ports, layout, leaves)
     edits = [edit for edit in layout.edits if edit[0] == "net"] + [edit for edit in layout.edits if edit[0] != "net"]
     connects = sum(1 for edit in edits if edit[0] == "connect")
@@ -1287,8 +1677,10 @@ def run(args, report):
     report.add(f"nets created: {len(layout.nets)}, pins connected: {connects}")
     for cell in cells:
         if cell.kind == "flop":
+            driver, load, span, _ = cell.scan_link
             report.add(f"  {cell.register}: {cell.spare.instance}, clock {base.net_names[cell.clock_net]}, "
-                       f"{'complement' if storage[cell.register] else 'true value'} stored")
+                       f"{'complement' if storage[cell.register] else 'true value'} stored, "
+                       f"on the chain between {driver} and {load} ({span:.1f} um)")
 
     # Register map
     spare_of = {cell.register: cell.spare.instance for cell in cells if cell.kind == "flop"}
