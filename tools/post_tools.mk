@@ -19,5 +19,5 @@ QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(1)) PICTURE_PNG=$(abspath $(2)
 test -s $(2)
 endef
 
-# $(1) options, $(2) log
-run_signoff = mkdir -p $(dir $(2)) && $(SIGNOFF) run signoff/tpe.toml $(1) 2>&1 | tee $(2)
+# $(1) configuration, $(2) options, $(3) log
+run_signoff = mkdir -p $(dir $(3)) && $(SIGNOFF) run $(1) $(2) 2>&1 | tee $(3)
