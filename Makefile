@@ -35,6 +35,7 @@ include flow/post.mk
 include tests/checks.mk
 include flow/release.mk
 include flow/eco.mk
+include flow/eco_masks.mk
 
 # Layout stages, named by flow/pnr.mk where it sets them
 GLOBAL_PLACE_DB ?= $(BUILD_DIR)/3_2_place_gp.odb
@@ -94,7 +95,7 @@ SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 4
 CI_DIR       := $(BUILD_DIR)/ci
 CI_STEPS     := tools-check ci-lock ci-function ci-drain-access ci-flow-steps ci-early ci-floorplan-cases \
-	ci-measure-cases ci-eco-cases ci-model ci-ncol
+	ci-measure-cases ci-eco-cases ci-eco-masks-cases ci-model ci-ncol
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -127,6 +128,8 @@ ci-floorplan-cases: check-floorplan-cases
 ci-measure-cases: measure-cases
 
 ci-eco-cases: eco-cases
+
+ci-eco-masks-cases: eco-masks-cases
 
 ci-model:
 	$(PYTHON) -m unittest discover -s model -t model

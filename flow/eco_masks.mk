@@ -7,14 +7,14 @@ GDS_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 .PHONY: eco-masks eco-wires eco-masks-cases
 
 eco-masks:
-	mkdir -p $(ECO_DIR)
+	mkdir -p $(ECO_WORK)
 	$(GDS_PYTHON) scripts/eco_masks.py --base $(ECO_BASE)/final.gds --changed $(ECO_BUILD)/final.gds \
-		--top $(DESIGN) --out $(ECO_DIR)/eco_masks.tsv | tee $(ECO_DIR)/eco_masks.txt
+		--top $(DESIGN) --out $(ECO_WORK)/eco_masks.tsv | tee $(ECO_WORK)/eco_masks.txt
 
 eco-wires:
-	mkdir -p $(ECO_DIR)
+	mkdir -p $(ECO_WORK)
 	$(PYTHON) scripts/eco_wires.py --base-def $(ECO_BASE)/final.def --def $(ECO_BUILD)/final.def \
-		--out $(ECO_DIR)/eco_wires.tsv | tee $(ECO_DIR)/eco_wires.txt
+		--out $(ECO_WORK)/eco_wires.tsv | tee $(ECO_WORK)/eco_wires.txt
 
 # Tiny cases: the GDS of make_cases.py, written again and compared byte for byte, a change on metal
 # and via only, one on poly, a layer that the kit does not map, a missing top cell, a file that is

@@ -108,14 +108,15 @@ $(SCAN_CHAIN_VIEW): $(FINAL_DEF) scripts/scan_chains.py $(PNR_SETTINGS)
 	mkdir -p $(VIEW_DIR)
 	$(PYTHON) scripts/scan_chains.py --def $(FINAL_DEF) --settings $(PNR_SETTINGS) --out $@
 
-# Spare cells for metal-only changes, as the finished block holds them
+# Spare cells for metal-only changes, as the finished block holds them, with the nets of each spare
+# that a change used
 SPARE_VIEW := $(VIEW_DIR)/spares.tsv
 
 $(SPARE_VIEW): $(FINAL_DEF) $(SPARE_LIST) scripts/spares.py $(PNR_SETTINGS)
 	mkdir -p $(VIEW_DIR) $(MEASURE_DIR)
 	$(PYTHON) scripts/spares.py check --def $(FINAL_DEF) --spares $(SPARE_LIST) --settings $(PNR_SETTINGS) \
-		| tee $(MEASURE_DIR)/spares.txt
-	cp $(SPARE_LIST) $@
+		--view $@.tmp | tee $(MEASURE_DIR)/spares.txt
+	mv $@.tmp $@
 
 # Liberty models against the routed block under the hand-off SDC of func mode, a session for each
 # subject and corner
@@ -277,16 +278,44 @@ gds: $(FINAL_GDS) $(ROUTED_PICTURE)
 views: $(FINAL_GDS) $(VIEW_LEF) $(VIEW_LIBS) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_SDC) $(HANDOFF_SDC) \
 	$(HANDOFF_REPORT) $(SCAN_CHAIN_VIEW) $(SPARE_VIEW)
 
-# Our own checks run whatever the sign-off verdict, and the target fails if any fails
+# Sign-off of the block of record, the released base with the change in metal, or of the full flow
+# from rtl/ (respin-signoff, for the next all-layer respin). Our own checks run whatever the
+# sign-off verdict, and the target fails if any fails.
 SIGNOFF_FAILED := $(LOG_DIR)/signoff.failed
 
-signoff: gds views
+define own_checks
+$(MAKE) measure || echo measure >> $(SIGNOFF_FAILED)
+$(MAKE) scan-flush NETLIST=$(FINAL_NETLIST) || echo scan-flush >> $(SIGNOFF_FAILED)
+$(MAKE) four-state NETLIST=$(FINAL_NETLIST) || echo four-state >> $(SIGNOFF_FAILED)
+$(MAKE) drain-access || echo drain-access >> $(SIGNOFF_FAILED)
+$(MAKE) capture-timing || echo capture-timing >> $(SIGNOFF_FAILED)
+@if test -e $(SIGNOFF_FAILED); then echo "failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
+@echo "sign-off command and own checks passed"
+endef
+
+signoff: metal-eco
 	rm -f $(SIGNOFF_FAILED)
-	$(call run_signoff,,$(LOG_DIR)/signoff.log) || echo "sign-off command" >> $(SIGNOFF_FAILED)
-	$(MAKE) measure || echo measure >> $(SIGNOFF_FAILED)
-	$(MAKE) scan-flush NETLIST=$(FINAL_NETLIST) || echo scan-flush >> $(SIGNOFF_FAILED)
-	$(MAKE) four-state NETLIST=$(FINAL_NETLIST) || echo four-state >> $(SIGNOFF_FAILED)
-	$(MAKE) drain-access || echo drain-access >> $(SIGNOFF_FAILED)
-	$(MAKE) capture-timing || echo capture-timing >> $(SIGNOFF_FAILED)
-	@if test -e $(SIGNOFF_FAILED); then echo "failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
-	@echo "sign-off command and own checks passed"
+	unset MAKEFLAGS MFLAGS MAKELEVEL; $(call run_signoff,signoff/tpe_eco.toml,-j $(SIGNOFF_JOBS),$(LOG_DIR)/signoff.log) \
+		|| echo "sign-off command" >> $(SIGNOFF_FAILED)
+	$(own_checks)
+
+respin-signoff: gds views
+	rm -f $(SIGNOFF_FAILED)
+	unset MAKEFLAGS MFLAGS MAKELEVEL; $(call run_signoff,signoff/tpe.toml,-j $(SIGNOFF_JOBS),$(LOG_DIR)/signoff.log) \
+		|| echo "sign-off command" >> $(SIGNOFF_FAILED)
+	$(own_checks)
+
+# The all-layer respin of the RTL of record, run once for the record: the whole flow from a copy of
+# the committed sources, in a folder of its own, signed off with signoff/tpe.toml
+RESPIN_SOURCE := build/respin/src
+
+.PHONY: respin respin-signoff
+respin:
+	@test -z "$$(git status --porcelain)" \
+		|| { echo "respin refused: the work tree is not clean"; git status --short | head -n 20; exit 1; }
+	rm -rf $(RESPIN_SOURCE)
+	mkdir -p $(RESPIN_SOURCE)
+	git archive HEAD | tar -x -C $(RESPIN_SOURCE)
+	git rev-parse HEAD > $(RESPIN_SOURCE)/.commit
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES $(MAKE) --no-print-directory -C $(RESPIN_SOURCE) \
+		respin-signoff THREADS=$(THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS) 2>&1 | tee $(RESPIN_SOURCE)/../respin.log

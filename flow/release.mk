@@ -53,14 +53,18 @@ release-model-compare: model-compare
 
 release-scan-chains: $(SCAN_CHAIN_VIEW) views-cases
 
+# The layers and wires that the change touched, against the base
+.PHONY: release-eco-record
+release-eco-record: eco-masks eco-wires
+
 # Release steps in order. Each writes its output to $(RELEASE_DIR)/STEP.log and its verdict lines
 # to verdicts.txt. release-checks runs our checks alone, on a build that is already there.
 RELEASE_CHECKS   := measure-built scan-flush four-state check-floorplan-built drain-access capture-timing \
-	release-model-compare release-scan-chains release-eco
+	release-model-compare release-scan-chains release-eco-record
 RELEASE_NETLIST_STEPS := scan-flush four-state
-RELEASE_VERDICTS := ^(SIGNOFF |slice distance:|SLVT share:|utilisation:|spare check:|clock tree at|scan flush|four-state check|check_floorplan:|scan chains:|drain SRAM access:|capture timing: (slow|fast) PASS|[0-9]+ differences over|eco (base|patch|sign-off):|spare eco:)
+RELEASE_VERDICTS := ^(SIGNOFF |slice distance:|SLVT share:|utilisation:|spare check:|clock tree at|scan flush|four-state check|check_floorplan:|scan chains:|drain SRAM access:|capture timing: (slow|fast) PASS|[0-9]+ differences over|eco (base|patch|change|masks|wires):|spare eco:|masks to order:)
 
-.PHONY: release-eco release release-ready release-steps release-checks release-build release-signoff release-summary
+.PHONY: release release-ready release-steps release-checks release-build release-signoff release-summary
 
 release-steps: RELEASE_RUN = release-build release-signoff $(RELEASE_CHECKS)
 release-checks: RELEASE_RUN = $(RELEASE_CHECKS)
@@ -85,19 +89,16 @@ release-steps release-checks:
 		exit 1; \
 	done
 
-release-build: gds views
-
-# The trial metal-only change on the release build, and its sign-off
-release-eco:
-	$(MAKE) --no-print-directory metal-eco
-	$(MAKE) --no-print-directory eco-signoff
+# The block of record: the released base rebuilt from its commit, with the change in metal
+release-build: metal-eco
 
 # Nothing may be open in a release, so only a plain PASS will do. The run compares its figures with
 # runs/signoff.csv, which a run of its own (signoff run --record) writes beforehand on the same
 # build. The sign-off command starts
 # without our make flags, because the faults that it plants run make again.
 release-signoff:
-	unset MAKEFLAGS MFLAGS MAKELEVEL; $(call run_signoff,--release -j $(SIGNOFF_JOBS),$(LOG_DIR)/signoff_release.log)
+	unset MAKEFLAGS MFLAGS MAKELEVEL; \
+		$(call run_signoff,signoff/tpe_eco.toml,--release -j $(SIGNOFF_JOBS),$(LOG_DIR)/signoff_release.log)
 	grep '^SIGNOFF ' $(LOG_DIR)/signoff_release.log | tail -n 1 | grep -q '^SIGNOFF PASS '
 
 # A release starts from a committed tree and an empty build folder

@@ -172,8 +172,8 @@ def table_rows(path, widths, what):
 
 def read_spares(path):
     spares = []
-    for number, line, fields in table_rows(path, (7,), "spare"):
-        instance, master, kind, cluster, x, y, _ = fields
+    for number, line, fields in table_rows(path, (7, 8), "spare"):
+        instance, master, kind, cluster, x, y, _ = fields[:7]
         try:
             location = (float(x), float(y))
         except ValueError:

@@ -202,6 +202,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--list", help="also write the order as the scan stitch lists it, for the scan flush")
     args = parser.parse_args()
 
     try:
@@ -255,6 +256,12 @@ def main():
         for index, rows, _, _ in chains:
             for position, (owner, at_si) in enumerate(rows):
                 out.write("\t".join(["flop", str(index), str(position), owner, "yes" if at_si % 2 else "no"]) + "\n")
+    if args.list:
+        with open(args.list, "w") as out:
+            out.write(f"# chain\tposition\tinstance\tdomain, traced from {args.def_path} by scripts/scan_chains.py\n")
+            for index, rows, _, clock in chains:
+                for position, (owner, _) in enumerate(rows):
+                    out.write(f"{index}\t{position}\t{owner}\t{clock}\n")
     print(f"scan chains: PASS, {len(chains)} chains written to {args.out}")
     return 0
 

@@ -239,15 +239,41 @@ def plan(args):
     print(f"spares: {len(lines) - 1} cells in {len(targets)} clusters written to {args.out}")
 
 
+NET = re.compile(r"^\s*- (\S+)(.*?);", re.S | re.M)
+NET_PIN = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+
+
+def spare_nets(path, names, prefix):
+    """{spare: [nets other than its cluster's tie net]} from the NETS section of a DEF."""
+    text = open(path).read()
+    section = re.search(r"^NETS (\d+) ;(.*?)^END NETS", text, re.S | re.M)
+    if not section:
+        raise InputError(f"DEF {path} has no NETS section")
+    found = defaultdict(list)
+    tie = re.compile(re.escape(prefix) + r"[^_]+_low$")
+    count = 0
+    for match in NET.finditer(section.group(2)):
+        count += 1
+        net, body = match.group(1), match.group(2)
+        if tie.match(net):
+            continue
+        for instance, _ in NET_PIN.findall(body.split("+")[0]):
+            if instance in names:
+                found[instance].append(net)
+    if count != int(section.group(1)):
+        raise InputError(f"read {count} nets of the {section.group(1)} that the DEF counts")
+    return found
+
+
 def read_spares(path):
     spares = []
     for line in open(path):
         if line.startswith("#") or not line.strip():
             continue
         fields = line.rstrip("\n").split("\t")
-        if len(fields) != 7:
+        if len(fields) not in (7, 8):
             raise InputError(f"unread spare line: {line.strip()}")
-        name, master, kind, cluster, x, y, orient = fields
+        name, master, kind, cluster, x, y, orient = fields[:7]
         spares.append({"name": name, "master": master, "kind": kind, "cluster": cluster,
                        "x": float(x), "y": float(y), "orient": orient})
     if not spares:
@@ -327,6 +353,33 @@ def check(args):
         if distance > reach:
             faults.append(f"a row site at ({where[0]:.1f}, {where[1]:.1f}) is {distance:.2f} um from the "
                           f"nearest spare flop, over {reach:.1f} um")
+    try:
+        used = spare_nets(args.defn, listed, settings["spare_prefix"])
+    except InputError as error:
+        faults.append(f"cannot tell the used spares: {error}")
+        used = {}
+    used_kinds = defaultdict(int)
+    for spare in spares:
+        if spare["name"] in used:
+            used_kinds[spare["kind"]] += 1
+    print(f"spares: {len(used)} used by a change, " + (", ".join(f"{kind} {count}" for kind, count
+                                                               in sorted(used_kinds.items())) or "none")
+          + f", {len(spares) - len(used)} free")
+    free_flops = [(spare["x"] + sizes[spare["master"]][0] / 2, spare["y"] + sizes[spare["master"]][1] / 2)
+                  for spare in spares if spare["kind"] == "flop" and spare["name"] not in used]
+    if used and free_flops:
+        distance, where = farthest_site(rows, free_flops, number(settings, "spare_sample"))
+        print(f"spares: farthest row site from a free spare flop {distance:.2f} um at "
+              f"({where[0]:.1f}, {where[1]:.1f})")
+    if args.view:
+        with open(args.view, "w") as out:
+            out.write("# Spare cells of tpe from scripts/spares.py check: name, master, kind, cluster, x and y in um, "
+                      "orientation, and the nets other than the tie net that a change joined it to\n")
+            for line in open(args.spares):
+                if line.startswith("#") or not line.strip():
+                    continue
+                fields = line.rstrip("\n").split("\t")[:7]
+                out.write("\t".join(fields + [",".join(used.get(fields[0], [])) or "free"]) + "\n")
     for fault in faults[:20]:
         print(f"  {fault}")
     if len(faults) > 20:
@@ -347,6 +400,7 @@ def main():
     checker.add_argument("--def", dest="defn", required=True)
     checker.add_argument("--spares", required=True)
     checker.add_argument("--settings", required=True)
+    checker.add_argument("--view", help="the spare list with the nets of each used spare, for the views")
     args = parser.parse_args()
     try:
         if args.command == "plan":

@@ -1,10 +1,10 @@
-# Sign-off of a metal-only ECO on the released base: the main configuration, with the changed block's
-# build folder given on the command line (-D build=build/eco/tpe) and its layout held to the base's.
+# Sign-off of the block of record: the base of release 1.2 with the change of rtl/ since then, made in
+# metal and vias alone. The main configuration, with the layout held to the base's.
 include = "signoff/tpe.toml"
 
-# The released base, as the release build leaves it
+# The base, rebuilt from its commit by make eco-base-build
 [vars]
-base = "build/tpe"
+base = "build/base/src/build/tpe"
 
 [frozen]
 start = "$base/final.def"
@@ -12,9 +12,9 @@ start = "$base/final.def"
 # base layers do not hold
 keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline"]
 
-# A new status bit from the core reaches the APB domain through a two-flop synchroniser built of
-# spare flops, which keep their spare names in the changed block
+# STATUS[4] crosses in the status transfer like STATUS[3:0]: the spare flop that holds it in clk
+# (u_cdc.status_hold_flags_q[4], eco/drain_sat.map) keeps its spare name in the changed block
 [[crossing]]
-scheme = "synchroniser"
-from = ["spare_*"]
-reason = "a level from a spare flop in clk, read in pclk only through a two-flop synchroniser of spare flops"
+scheme = "qualified"
+from = ["spare_c11_flop_1"]
+reason = "u_cdc.status_hold_flags_q[4], held from the status request until the acknowledge returns, like the other held flags"

@@ -3,7 +3,8 @@
 include tools/sim_tools.mk
 
 CHECK_DIR       ?= $(BUILD_DIR)/checks
-SCAN_CHAIN_FILE ?= $(BUILD_DIR)/scan_chains_cts.tsv
+# The chains as the clock tree stage left them, or as the last metal-only change traced them again
+SCAN_CHAIN_FILE ?= $(firstword $(wildcard $(BUILD_DIR)/scan_chains_eco.tsv) $(BUILD_DIR)/scan_chains_cts.tsv)
 NETLIST_CHECKS  := tests/netlist/netlist_checks.py
 SCAN_FLUSH_DIR  := $(CHECK_DIR)/scan_flush
 FOUR_STATE_DIR  := $(CHECK_DIR)/four_state

@@ -7,7 +7,8 @@ two output inverters and one cluster of spare cells, ``c00``, whose inputs are t
 clock buffering, the DEF and the spare list. ``new_synth.v`` is the changed netlist: it adds
 the register ``r1_q`` (next state ``r0_q & a``), feeds ``r1_q`` into the next state of
 ``r2_q`` (``c | r1_q``) and changes the output ``y`` to ``r0_q & c``. ``tiny.map`` is the
-register map that the patch must give.
+register map that the patch must give. The added flop goes on the chain between ``r0_q``
+and ``r2_q``, which share the leaf clock net.
 
 ``make eco-cases`` runs every line below from the project root and leaves its output in
 ``$(BUILD_DIR)/eco_cases``. The patch passes on the good case, and each bad case exits with 1
@@ -25,6 +26,9 @@ and prints the message shown as its last line.
      - ``eco patch: FAIL spare missing: spare_c00_nand2_9``
    * - ``--spares spares_short.tsv`` (the list without its flop)
      - ``eco patch: FAIL needs 1 flop spares, 0 free``
+   * - ``--base-final unchained_final.v`` (the final netlist with the SI of ``r2_q`` on
+       ``scan_en``, so no chain link joins two flops)
+     - ``eco patch: FAIL no chain link between two flops of one leaf clock net of clk for r1_q``
    * - ``eco_base.py check --base base --record released.sha256``
      - ``eco base: PASS``
    * - ``eco_base.py check --base fake_base --record released.sha256``
