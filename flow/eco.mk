@@ -133,3 +133,18 @@ eco-cases:
 		> $(ECO_CASES_DIR)/base_fake.txt
 	grep -q "eco base: FAIL $(ECO_CASES)/fake_base is not the released base" $(ECO_CASES_DIR)/base_fake.txt
 	@echo "eco cases: PASS"
+
+# Worst setup and hold through the used spares, at each corner in a session of its own
+ECO_PATH_CORNERS := slow fast
+
+.PHONY: eco-paths
+eco-paths:
+	mkdir -p $(ECO_WORK)
+	for corner in $(ECO_PATH_CORNERS); do \
+		BUILD_DIR=$(ECO_BUILD) ECO_CORNER=$$corner ECO_SPARES=$(ECO_BUILD)/views/spares.tsv FUNC_SDC=$(FUNC_SDC) \
+			$(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/eco_paths.tcl \
+			> $(ECO_WORK)/eco_paths_$$corner.log 2>&1; status=$$?; \
+		grep '^eco paths' $(ECO_WORK)/eco_paths_$$corner.log; \
+		test $$status -eq 0 || exit 1; \
+		! grep -q '^eco paths: FAIL' $(ECO_WORK)/eco_paths_$$corner.log || exit 1; \
+	done
