@@ -257,5 +257,82 @@ class Accumulator(unittest.TestCase):
         self.assertLess(acc[0][0], 1 << 31)
 
 
+class DrainSat(unittest.TestCase):
+
+    def test_shift_above(self):
+        # rhe = 32768 without a tie, and z = 32767 - 100 lies in range
+        value = (32768 << 8) + 37
+        self.assertEqual(model.rhe(value, 8), 32768)
+        self.assertTrue(model.drain_clipped(value, 8, -100))
+        self.assertFalse(model.drain_clipped((32767 << 8) + 37, 8, -100))
+
+    def test_shift_below(self):
+        value = -32769 * 32 + 3
+        self.assertEqual(model.rhe(value, 5), -32769)
+        self.assertTrue(model.drain_clipped(value, 5, 100))
+        self.assertFalse(model.drain_clipped(-32768 * 32 + 3, 5, 100))
+
+    def test_round_up_to_32768(self):
+        # 32767.5 is a tie with an odd quotient, so it rounds up and clips
+        self.assertEqual(model.rhe(65535, 1), 32768)
+        self.assertTrue(model.drain_clipped(65535, 1, 0))
+        self.assertTrue(model.drain_clipped(65535, 1, -1))
+        self.assertTrue(model.drain_clipped((32767 << 8) + 128, 8, 0))
+        self.assertFalse(model.drain_clipped(65533, 1, 0))
+        self.assertFalse(model.drain_clipped(65534, 1, 0))
+        self.assertFalse(model.drain_clipped((32767 << 8) + 127, 8, 0))
+
+    def test_negative_tie_is_not_clipped(self):
+        # floor(-65537 / 2) = -32769, but the tie goes to even -32768
+        self.assertEqual(model.rhe(-65537, 1), -32768)
+        self.assertFalse(model.drain_clipped(-65537, 1, 0))
+        self.assertFalse(model.drain_clipped(-32769 * 16 + 9, 4, 0))
+        self.assertFalse(model.drain_clipped(-65536 * 8 - 8, 4, 0))
+        self.assertTrue(model.drain_clipped(-65538, 1, 0))
+        self.assertTrue(model.drain_clipped(-65539, 1, 0))
+
+    def test_positional_add(self):
+        value = 20000 << 4
+        self.assertTrue(model.drain_clipped(value, 4, 12768))
+        self.assertFalse(model.drain_clipped(value, 4, 12767))
+        self.assertTrue(model.drain_clipped(-value, 4, -12769))
+        self.assertFalse(model.drain_clipped(-value, 4, -12768))
+        self.assertFalse(model.drain_clipped(0, 31, 32767))
+        self.assertFalse(model.drain_clipped(0, 31, -32768))
+
+    def test_first_pass_of_a_row(self):
+        acc = [[0] * 192 for _ in range(14)]
+        positional = [[0] * 192 for _ in range(14)]
+        self.assertIsNone(model.drain_sat_pass(acc, 3, positional))
+        acc[7][83] = 65535
+        acc[2][150] = -65537
+        self.assertEqual(model.drain_clips(acc, 1, positional), [(20, 7, 83)])
+        self.assertEqual(model.drain_sat_pass(acc, 1, positional), 20)
+        positional[13][0] = -32768
+        acc[13][0] = -2
+        self.assertEqual(model.drain_sat_pass(acc, 1, positional), 0)
+
+    def test_zeroed_columns(self):
+        # At N = 5 pass 38 holds channels 190 and 191; 192 to 194 are written as zero
+        acc = [[0] * 195 for _ in range(14)]
+        positional = [[0] * 195 for _ in range(14)]
+        for channel in (192, 193, 194):
+            acc[0][channel] = 1 << 20
+            acc[13][channel] = -(1 << 20)
+            positional[5][channel] = 32767
+            acc[5][channel] = 1000
+        self.assertIsNone(model.drain_sat_pass(acc, 0, positional, 5))
+        acc[4][191] = 1 << 20
+        self.assertEqual(model.drain_clips(acc, 0, positional, 5), [(38, 4, 191)])
+
+    def test_drain_writes_the_clipped_value(self):
+        acc = [[0] * 192 for _ in range(14)]
+        positional = [[0] * 192 for _ in range(14)]
+        acc[0][0] = 65535
+        positional[0][0] = -1
+        acc[0][1] = -65537
+        self.assertEqual(model.drain(acc, 1, positional)[0][:2], [32766, -32768])
+
+
 if __name__ == "__main__":
     unittest.main()

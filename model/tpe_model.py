@@ -174,7 +174,7 @@ def new_weights():
 
 
 def weight_vector(weights, channel, frame, line, colour):
-    if channel >= CHANNELS:
+    if channel >= len(weights):
         return [0] * TOKEN_PIXELS
     return weights[channel][frame][line][colour]
 
@@ -198,7 +198,7 @@ def activation_matrix(stripe):
 
 def weight_matrix(weights):
     rows = []
-    for channel in range(CHANNELS):
+    for channel in range(len(weights)):
         row = []
         for frame in range(FRAMES):
             for line in range(LINES):
@@ -209,7 +209,8 @@ def weight_matrix(weights):
 
 
 def accumulate(stripe, weights, use_numpy=True):
-    """acc[p][o] = sum over f, l, c, i of w[o][f][l][c][i] (x - 128)."""
+    """acc[p][o] = sum over f, l, c, i of w[o][f][l][c][i] (x - 128). Weights
+    past channel 191, where given, are those of the zeroed columns."""
     activations = activation_matrix(stripe)
     matrix = weight_matrix(weights)
     if use_numpy and numpy is not None:
@@ -217,7 +218,7 @@ def accumulate(stripe, weights, use_numpy=True):
             numpy.array(matrix, dtype=numpy.int64).T
         return [[int(value) for value in row] for row in result]
     return [[sum(a * w for a, w in zip(activations[token], matrix[channel]))
-             for channel in range(CHANNELS)] for token in range(TOKENS)]
+             for channel in range(len(matrix))] for token in range(TOKENS)]
 
 
 def accumulate_passes(stripe, weights, ncol=DEFAULT_NCOL):
@@ -307,6 +308,35 @@ def drain(acc, shift, positional, events=None):
             row.append(stored)
         result.append(row)
     return result
+
+
+def drain_clipped(value, shift, positional):
+    """True when the drain's value differs from rhe(a, SHIFT) + pos."""
+    rounded = rhe(value, shift)
+    shifted = sat16(rounded)
+    return shifted != rounded or sat16(shifted + positional) != shifted + positional
+
+
+def drain_clips(acc, shift, positional, ncol=DEFAULT_NCOL):
+    """(pass, token, channel) of every clipped value of a live column, in drain
+    order. acc and positional may hold the zeroed columns past channel 191,
+    which are written as zero and never count."""
+    result = []
+    for pass_index in range(passes(ncol)):
+        for token in range(TOKENS):
+            for column in range(ncol):
+                channel = ncol * pass_index + column
+                if channel >= CHANNELS:
+                    continue
+                if drain_clipped(acc[token][channel], shift, positional[token][channel]):
+                    result.append((pass_index, token, channel))
+    return result
+
+
+def drain_sat_pass(acc, shift, positional, ncol=DEFAULT_NCOL):
+    """First pass whose drain sets STATUS.DRAIN_SAT, or None."""
+    clips = drain_clips(acc, shift, positional, ncol)
+    return clips[0][0] if clips else None
 
 
 def statistics(values):
