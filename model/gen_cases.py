@@ -59,7 +59,7 @@ def plant_part_max_pixels(stripe):
         stripe[0][0][3 * index] = 0
 
 
-def make_stripes():
+def make_stripes(weights=None):
     stripes = []
     for seed, kind in enumerate(["random", "random", "smooth", "low", "random", "mixed",
                                  "random", "random"]):
@@ -73,7 +73,83 @@ def make_stripes():
         else:
             stripes.append(low_contrast_stripe(generator, range(0, model.TOKENS, 2)))
     plant_part_max_pixels(stripes[6])
+    if weights is not None:
+        stripes.extend(tuned_stripe(weights, shift, targets) for _, shift, targets in TUNED_STRIPES)
+        stripes.append(flat_stripe())
     return stripes
+
+
+# Stripes for the drain saturation runs. Every token is at 128 (activation 0)
+# but those listed, each tuned to an exact accumulator on one channel:
+# (token, channel, accumulator). The other channels of a tuned token stay
+# within INT16 after the shift, with room for positional terms below 256.
+
+TUNED_STRIPES = [
+    ("shift_high", 8, [(3, 1, (32768 << 8) + 37)]),
+    ("shift_low", 5, [(7, 134, -32769 * 32 + 3)]),
+    ("round", 1, [(12, 83, 65535)]),
+    ("add", 4, [(0, 188, 20000 << 4), (13, 107, -(20000 << 4))]),
+    ("corner", 1, [(5, 57, -65537)]),
+    ("edges", 4, [(1, 22, (32767 << 4) + 7), (2, 45, (32766 << 4) + 8), (4, 70, -32768 << 4),
+                  (6, 99, -32769 * 16 + 9), (8, 124, -65537 * 8), (9, 150, 30000 << 4),
+                  (11, 175, -(30000 << 4))]),
+    ("wide", 4, [(9, 2, -98305 * 16 + 9)]),
+]
+TUNED_LIMIT = 256
+STRIPE = {name: 8 + index for index, (name, _, _) in enumerate(TUNED_STRIPES)}
+STRIPE["flat"] = 8 + len(TUNED_STRIPES)
+
+
+def tune_token(matrix, channel, target, bound):
+    """Activations of one token (in the order f, l, c, i) whose accumulator on
+    channel is target, largest weights first, with every other accumulator
+    below bound."""
+    row = matrix[channel]
+    for seed in range(20):
+        generator = random.Random(8000 + 256 * channel + seed)
+        order = sorted(range(len(row)), key=lambda j: (-abs(row[j]), generator.random()))
+        activations = [0] * len(row)
+        rest = target
+        for j in order:
+            if rest == 0:
+                break
+            if row[j] != 0:
+                step = max(-128, min(127, round(rest / row[j])))
+                activations[j] = step
+                rest -= row[j] * step
+        if rest != 0:
+            continue
+        worst = max(abs(sum(a * w for a, w in zip(activations, other)))
+                    for index, other in enumerate(matrix) if index != channel)
+        if worst < bound:
+            return activations
+    raise RuntimeError("no activations reach %d on channel %d" % (target, channel))
+
+
+def tuned_stripe(weights, shift, targets):
+    matrix = model.weight_matrix(weights)
+    bound = (32767 - TUNED_LIMIT) << shift
+    stripe = model.new_stripe()
+    for line in (line for frame in stripe for line in frame):
+        line[:] = [128] * model.LINE_BYTES
+    for token, channel, target in targets:
+        activations = tune_token(matrix, channel, target, bound)
+        for frame in range(model.FRAMES):
+            for line in range(model.LINES):
+                for colour in range(model.COLOURS):
+                    for index in range(model.TOKEN_PIXELS):
+                        j = ((frame * model.LINES + line) * model.COLOURS + colour) * 16 + index
+                        pixel = model.TOKEN_PIXELS * token + index
+                        stripe[frame][line][3 * pixel + colour] = activations[j] + 128
+    return stripe
+
+
+def flat_stripe():
+    """Every activation 1, so that each accumulator is the sum of its weights."""
+    stripe = model.new_stripe()
+    for line in (line for frame in stripe for line in frame):
+        line[:] = [129] * model.LINE_BYTES
+    return stripe
 
 
 # Weights, positional terms and norm sets
@@ -94,6 +170,41 @@ def make_weights(ncol_seed=0):
         group = channel
         weights[channel][0][0][0][4 * group:4 * group + 4] = [-128] * 4
     return weights
+
+
+def dead_weights(ncol):
+    """Weights of the zeroed columns past channel 191. The stream must carry
+    zeros there, and the dead column run breaks that rule on purpose: on the
+    flat stripe channel 192 + k sums to 195,072, 30,000 and -196,608 for k = 0,
+    1 and 2, each of which would clip if the column were live."""
+    extra = []
+    for channel in range(model.CHANNELS, ncol * model.passes(ncol)):
+        kind = (channel - model.CHANNELS) % 3
+        values = [127] * 1536 if kind == 0 else [-128] * 1536 if kind == 2 else \
+            [20] * 816 + [19] * 720
+        words = iter(values)
+        extra.append([[[[next(words) for _ in range(16)] for _ in range(model.COLOURS)]
+                       for _ in range(model.LINES)] for _ in range(model.FRAMES)])
+    return extra
+
+
+DEAD_LANE = 30000
+
+
+def dead_lane(ncol, generator):
+    """Positional lane of a zeroed column: 30,000 where the column sums to
+    30,000, so that the add would clip too, and random elsewhere."""
+    def lane(value):
+        channel = ncol * (model.passes(ncol) - 1) + value % ncol
+        if (channel - model.CHANNELS) % 3 == 1:
+            return DEAD_LANE
+        return generator.randrange(-32768, 32768)
+    return lane
+
+
+def just_over(value):
+    """Positional term that takes an INT16 value one past the range."""
+    return 32768 - value if value > 0 else -32769 - value
 
 
 def random_positional(seed, limit):
@@ -166,13 +277,17 @@ def extreme_norm(seed):
 # values. Rows marked unchecked only keep a source busy.
 
 class Row:
-    def __init__(self, stripe, shift, eps, positional=None, norm=0, limit=4096):
+    def __init__(self, stripe, shift, eps, positional=None, norm=0, limit=4096, terms=None,
+                 clips=None, dead=False):
         self.stripe = stripe
         self.shift = shift
         self.eps = eps
         self.positional = positional
         self.norm = norm
         self.limit = limit
+        self.terms = terms or {}
+        self.clips = clips
+        self.dead = dead
 
 
 TESTS = {
@@ -190,9 +305,37 @@ TESTS = {
     "reset_bypass": [Row(3, 6, 21), Row(0, 6, 21)],
 }
 
-# One row for the runs at other column counts, written on request
+# Drain saturation runs. terms sets single positional terms (token, channel),
+# and clips lists every value of the row that must clip. In sat_reset, row 1
+# follows a core reset and keeps row 0's norm set.
+SAT_TESTS = {
+    "sat_shift_high": [Row(STRIPE["shift_high"], 8, 0x1000, limit=TUNED_LIMIT,
+                           terms={(3, 1): -100}, clips=[(3, 1)])],
+    "sat_shift_low": [Row(STRIPE["shift_low"], 5, 77, limit=TUNED_LIMIT,
+                          terms={(7, 134): 100}, clips=[(7, 134)])],
+    "sat_round": [Row(STRIPE["round"], 1, 0, norm=1, limit=TUNED_LIMIT,
+                      terms={(12, 83): -1}, clips=[(12, 83)])],
+    "sat_add_high": [Row(STRIPE["add"], 4, 5000, limit=TUNED_LIMIT,
+                         terms={(0, 188): 12768, (13, 107): 0}, clips=[(0, 188)])],
+    "sat_add_low": [Row(STRIPE["add"], 4, 5000, norm=1, limit=TUNED_LIMIT,
+                        terms={(0, 188): 0, (13, 107): -12769}, clips=[(13, 107)])],
+    "sat_corner": [Row(STRIPE["corner"], 1, 3, limit=TUNED_LIMIT,
+                       terms={(5, 57): 0}, clips=[])],
+    "sat_reset": [Row(STRIPE["wide"], 4, 0x2000, limit=TUNED_LIMIT,
+                      terms={(9, 2): 0}, clips=[(9, 2)]),
+                  Row(STRIPE["edges"], 4, 99, limit=TUNED_LIMIT,
+                      terms={(1, 22): 0, (2, 45): 1, (4, 70): 0, (6, 99): 0, (8, 124): 0,
+                             (9, 150): 2767, (11, 175): -2768}, clips=[])],
+}
+TESTS.update(SAT_TESTS)
+
+# Runs at other column counts, written on request. dead_columns needs N = 5
+# and a folder of its own, because its weight stream differs.
 EXTRA_TESTS = {
     "single": [Row(0, 9, 500)],
+    "dead_columns": [Row(STRIPE["flat"], 0, 300, dead=True, clips=[]),
+                     Row(STRIPE["flat"], 0, 300, dead=True, terms={(6, 191): just_over},
+                         clips=[(6, 191)])],
 }
 
 
@@ -207,11 +350,34 @@ def write_hex(path, values, digits):
             handle.write(line + "\n")
 
 
+def check_clips(name, row, acc, positional, ncol):
+    clips = model.drain_clips(acc, row.shift, positional, ncol)
+    found = sorted((token, channel) for _, token, channel in clips)
+    if found != sorted(row.clips):
+        raise SystemExit("%s: clipped values %s, planned %s" % (name, found[:8], sorted(row.clips)))
+
+
+def check_dead_columns(row, acc, ncol):
+    """The zeroed columns of the dead column run would clip if they were live."""
+    for channel in range(model.CHANNELS, ncol * model.passes(ncol)):
+        terms = DEAD_LANE if (channel - model.CHANNELS) % 3 == 1 else 0
+        for token in range(model.TOKENS):
+            if not model.drain_clipped(acc[token][channel], row.shift, terms):
+                raise SystemExit("dead_columns: channel %d would not clip" % channel)
+
+
 def build(ncol, out_dir, tests):
     os.makedirs(out_dir, exist_ok=True)
-    stripes = make_stripes()
     weights = make_weights()
+    stripes = make_stripes(weights)
     norms = [general_norm(0), extreme_norm(1)]
+    dead = {row.dead for rows in tests.values() for row in rows}
+    if dead == {True}:
+        if model.passes(ncol) * ncol == model.CHANNELS:
+            raise SystemExit("dead_columns needs an N with zeroed columns, such as 5")
+        weights = weights + dead_weights(ncol)
+    elif len(dead) > 1:
+        raise SystemExit("dead_columns must be written to a folder of its own")
 
     stripe_words = []
     for stripe in stripes:
@@ -229,25 +395,37 @@ def build(ncol, out_dir, tests):
     sets = sum(len(rows) for rows in tests.values())
     summary = {}
     unused = random.Random(7000)
+    random_lane = lambda value: unused.randrange(-32768, 32768)
     for name, rows in tests.items():
         table = []
         tokens = []
         events = model.Events()
+        lane = dead_lane(ncol, unused) if rows[0].dead else random_lane
         for row in rows:
             index = len(positional_words) // set_words
+            acc = model.accumulate(stripes[row.stripe], weights)
             if row.positional == "crafted":
                 positional = crafted_positional(index)
             else:
                 positional = random_positional(index, row.limit)
+            for (token, channel), value in row.terms.items():
+                if callable(value):
+                    value = value(model.rhe(acc[token][channel], row.shift))
+                positional[token][channel] = value
             for pass_index in range(model.passes(ncol)):
                 positional_words.extend(model.positional_pass_words(
-                    positional, pass_index, ncol, lambda value: unused.randrange(-32768, 32768)))
+                    positional, pass_index, ncol, lane))
+            if row.clips is not None:
+                check_clips(name, row, acc, positional, ncol)
+            if row.dead:
+                check_dead_columns(row, acc, ncol)
             gamma, beta = norms[row.norm]
             outputs = model.compute_row(stripes[row.stripe], weights, positional, gamma, beta,
                                         row.shift, row.eps, events)
             tokens.extend(word for word, _ in model.token_words(outputs))
-            table.extend([row.stripe, index, row.norm, row.shift, row.eps, ncol, sets] +
-                         [0] * (ROW_FIELDS - 7))
+            sat_pass = model.drain_sat_pass(acc, row.shift, positional, ncol)
+            table.extend([row.stripe, index, row.norm, row.shift, row.eps, ncol, sets,
+                          0 if sat_pass is None else sat_pass + 1] + [0] * (ROW_FIELDS - 8))
         write_hex(os.path.join(out_dir, name + "_rows.hex"), table, 8)
         write_hex(os.path.join(out_dir, name + "_tokens.hex"), tokens + [TOKEN_MARKER], 16)
         summary[name] = events

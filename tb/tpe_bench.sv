@@ -45,9 +45,9 @@ module tpe_bench #(
   localparam int LINE_WORDS = 42;
   localparam int ROW_TOKEN_WORDS = 336;
   localparam int TOKEN_WORDS = 24;
-  localparam int MAX_STRIPES = 8;
+  localparam int MAX_STRIPES = 16;
   localparam int MAX_ROWS = 8;
-  localparam int MAX_SETS = 32;
+  localparam int MAX_SETS = 40;
   localparam int ROW_FIELDS = 8;
   localparam int MIN_RESET_CYCLES = 43;
   // Row 1's normalization pass can start 26 cycles after row 2's first pixel
@@ -68,6 +68,7 @@ module tpe_bench #(
   localparam logic [11:0] ADDR_STATUS = 12'h024;
   localparam logic [11:0] ADDR_ROWS = 12'h028;
   localparam logic [31:0] ID_VALUE = 32'h5450_4531;
+  localparam logic [31:0] DRAIN_SAT = 32'h10;
 
   // Reset kinds
   localparam int CORE = 1;
@@ -364,6 +365,19 @@ module tpe_bench #(
 
   function automatic logic [31:0] row_eps(int row);
     return row_mem[row * ROW_FIELDS + 4];
+  endfunction
+
+  // First pass whose drain clips a value, or -1
+  function automatic int row_sat_pass(int row);
+    return int'(row_mem[row * ROW_FIELDS + 7]) - 1;
+  endfunction
+
+  // DRAIN_SAT after the rows first to end - 1 have drained
+  function automatic logic [31:0] drained_status(int first, int end_row);
+    for (int row = first; row < end_row; row++)
+      if (row_sat_pass(row) >= 0)
+        return DRAIN_SAT;
+    return 32'h0;
   endfunction
 
   task automatic check_rows(int count);
@@ -903,15 +917,21 @@ module tpe_bench #(
   endtask
 
   // Waits for the tokens of every row before end_row. ROWS counts the rows
-  // finished since the last core reset.
+  // finished since the last core reset, and DRAIN_SAT comes from those rows.
+  // A later row that has started must not clip, since its drains may or may
+  // not have happened by the read.
   task automatic finish_rows(int end_row, int rows_since_reset, logic [31:0] status = 32'h0);
     wait (expected_row >= end_row);
     wait_ns(300.0);
     if (expected_row != end_row || expected_word != 0)
       error($sformatf("token words after the last row: row %0d word %0d", expected_row,
                       expected_word));
+    for (int row = end_row; row < MAX_ROWS; row++)
+      if (row_started[row] && row_sat_pass(row) >= 0)
+        fail_now($sformatf("row %0d of %s clips and is still running at the STATUS read", row,
+                           case_name));
     apb_expect(ADDR_ROWS, rows_since_reset);
-    apb_expect(ADDR_STATUS, status);
+    apb_expect(ADDR_STATUS, status | drained_status(end_row - rows_since_reset, end_row));
   endtask
 
   task automatic run_rows(int first, int count);
@@ -1176,7 +1196,9 @@ module tpe_bench #(
     word_t words[$];
     load_cases(1'b1);
     check_rows(2);
-    junk_stripe = MAX_STRIPES - 1;
+    if (row_sat_pass(0) >= 0 || row_sat_pass(1) >= 0)
+      fail_now("the STATUS reads of malformed need rows that do not clip");
+    junk_stripe = 7;
     watchdog_cycles = 160000;
     bring_up();
     configure(row_shift(0) ^ 32'h5, row_eps(0) + 1);
