@@ -274,7 +274,9 @@ def extreme_norm(seed):
 # that the bench's script makes the row use. The scripts in tb/tpe_tb.sv rely
 # on these values: in "reset", row 1 keeps row 0's values because only the
 # core is reset in between, and row 3 starts after both resets with the reset
-# values. Rows marked unchecked only keep a source busy.
+# values. Rows marked unchecked only keep a source busy. The rows file also
+# gives the first pass whose drain clips a value, from which the bench expects
+# DRAIN_SAT.
 
 class Row:
     def __init__(self, stripe, shift, eps, positional=None, norm=0, limit=4096, terms=None,

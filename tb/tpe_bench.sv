@@ -42,6 +42,7 @@ module tpe_bench #(
   localparam int PASS_WORDS = (14 * NCOL + 7) / 8;
   localparam int WEIGHT_WORDS = PASSES * 96 * NCOL;
   localparam int STRIPE_WORDS = 1344;
+  localparam int PASS_CYCLES = 96 * 14;
   localparam int LINE_WORDS = 42;
   localparam int ROW_TOKEN_WORDS = 336;
   localparam int TOKEN_WORDS = 24;
@@ -50,6 +51,7 @@ module tpe_bench #(
   localparam int MAX_SETS = 40;
   localparam int ROW_FIELDS = 8;
   localparam int MIN_RESET_CYCLES = 43;
+  localparam int SAT_RESET_CYCLES = 400;
   // Row 1's normalization pass can start 26 cycles after row 2's first pixel
   // word. The sink hold run lets go one cycle before, which starts the pass
   // while the last word of row 0 is still in the normalization lanes.
@@ -1128,6 +1130,116 @@ module tpe_bench #(
     finish_rows(2, 1);
   endtask
 
+  // STATUS during the pass that first clips a value of the row and after its
+  // drain. The first tile starts a few cycles after the stripe's last word,
+  // and a pass drains in the first 14 cycles of the next one.
+  task automatic expect_drain_sat(int row, logic [31:0] earlier);
+    longint pass_end;
+    if (row_sat_pass(row) < 0)
+      fail_now($sformatf("row %0d of %s clips no value", row, case_name));
+    wait (stripe_loaded[row]);
+    pass_end = stripe_end[row] + longint'(PASS_CYCLES) * (row_sat_pass(row) + 1);
+    wait_until(pass_end - 200);
+    apb_expect(ADDR_STATUS, earlier);
+    wait_until(pass_end + 14 + 300);
+    apb_expect(ADDR_STATUS, earlier | DRAIN_SAT);
+  endtask
+
+  // One row. The model lists the values that clip, at most one in these cases.
+  task automatic test_drain_sat();
+    load_cases(1'b1);
+    check_rows(1);
+    watchdog_cycles = 90000;
+    bring_up();
+    fork
+      run_rows(0, 1);
+      if (row_sat_pass(0) >= 0)
+        expect_drain_sat(0, 32'h0);
+    join
+    finish_rows(1, 1);
+  endtask
+
+  // Row 0 sets DRAIN_SAT in its first drain. An APB reset alone keeps the
+  // bit, and a core reset in row 0's pass 1 clears it. The core reset is long
+  // enough for reads of STATUS inside it. Row 1 then clips nothing, though
+  // several of its values sit exactly at the INT16 limits.
+  task automatic test_sat_reset();
+    logic [31:0] data;
+    logic slave_error;
+    longint start;
+    load_cases(1'b1);
+    check_rows(2);
+    watchdog_cycles = 100000;
+    bring_up();
+    configure_row(0);
+    queue_norm(row_norm(0));
+    queue_row(0);
+    expect_drain_sat(0, 32'h0);
+
+    // APB reset alone
+    apply_reset(APB, 0, 1'b0, 1'b1);
+    finish_reset();
+    apb_expect(ADDR_SHIFT, 32'h0, 1'b0, '1, 3);
+    wait_ns(400.0);
+    apb_expect(ADDR_STATUS, DRAIN_SAT);
+    apb_expect(ADDR_ROWS, 32'h0);
+    configure_row(1);
+
+    // Core reset
+    $display("core reset %0d cycles into row 0", cycle - row_start[0]);
+    apply_reset(CORE, SAT_RESET_CYCLES);
+    expect_row(1);
+    queue_row(1);
+    start = cycle;
+    do begin
+      if ((cycle - start) * period_ns > 100.0)
+        fail_now("CORE_RESET did not read 1 within 100 ns of the core reset");
+      apb_read(ADDR_CFG_STATUS, data, slave_error);
+    end while (data[1] !== 1'b1);
+    apb_expect(ADDR_STATUS, 32'h0, 1'b1);
+    apb_expect(ADDR_ROWS, 32'h0, 1'b1);
+    if (reset_phase != 2)
+      fail_now("the core reset ended before STATUS was read inside it");
+    finish_reset();
+
+    // From the first pclk cycle after the reset until the first status transfer
+    apb_expect(ADDR_STATUS, 32'h0, 1'b1);
+    start = cycle;
+    do begin
+      if ((cycle - start) * period_ns > 400.0)
+        fail_now("STATUS still answers with apb_pslverr 400 ns after the core reset");
+      apb_read(ADDR_STATUS, data, slave_error);
+      if (data !== 32'h0)
+        error($sformatf("STATUS %h with apb_pslverr %b after the core reset, expected 0", data,
+                        slave_error));
+    end while (slave_error !== 1'b0);
+    apb_expect(ADDR_STATUS, 32'h0);
+    apb_expect(ADDR_ROWS, 32'h0);
+
+    finish_rows(2, 1);
+    if (row_token_count[0] != 0)
+      error("tokens of row 0, lost to the core reset, were sent");
+  endtask
+
+  // N = 5 only. Row 0 clips in the zeroed columns alone, whose weights the
+  // cases make nonzero for this run. Row 1 clips a live column of its last
+  // pass, so STATUS must still read 0 once row 0's tokens are out.
+  task automatic test_dead_columns();
+    load_cases(1'b1);
+    check_rows(2);
+    if (PASSES * NCOL == 192)
+      fail_now($sformatf("dead_columns needs zeroed columns, none at N = %0d", NCOL));
+    if (row_sat_pass(0) >= 0 || row_sat_pass(1) != PASSES - 1)
+      fail_now("dead_columns: row 0 must clip no live value, and row 1 only in its last pass");
+    watchdog_cycles = longint'(2 * (PASSES + 4) * STRIPE_WORDS + 5000);
+    bring_up();
+    run_rows(0, 2);
+    wait (rows_done >= 1);
+    wait_ns(300.0);
+    apb_expect(ADDR_STATUS, 32'h0);
+    finish_rows(2, 2);
+  endtask
+
   task automatic test_extremes();
     load_cases(1'b1);
     check_rows(3);
@@ -1560,6 +1672,10 @@ module tpe_bench #(
       "single": test_single();
       "sink_hold": test_sink_hold();
       "reset_bypass": test_reset_bypass();
+      "sat_shift_high", "sat_shift_low", "sat_round", "sat_add_high", "sat_add_low",
+      "sat_corner": test_drain_sat();
+      "sat_reset": test_sat_reset();
+      "dead_columns": test_dead_columns();
       default: fail_now({"unknown test ", test_name});
     endcase
     finish_test();
