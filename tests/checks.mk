@@ -31,7 +31,8 @@ four-state: check-netlist-given
 
 # The bench of sign-off on the RTL, with the drain SRAM access assertion bound into tpe_drain.
 # Sign-off refuses a bench that binds into the design, so this check runs apart from it, on
-# the files and runs that design.json gives the sign-off bench.
+# the files and runs that design.json gives the sign-off bench, and the runs of the extra
+# benches of signoff/tpe.toml that share its top.
 DRAIN_ACCESS_DIR    := $(CHECK_DIR)/drain_access
 DRAIN_ACCESS_MODELS := tb/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_L.sv
 DRAIN_ACCESS_BIND   := tb/tpe_drain_access.sv
@@ -41,13 +42,15 @@ DRAIN_ACCESS_BIND   := tb/tpe_drain_access.sv
 drain-access:
 	rm -rf $(DRAIN_ACCESS_DIR)
 	mkdir -p $(DRAIN_ACCESS_DIR)
-	$(PYTHON) -c 'import json, sys; \
+	$(PYTHON) -c 'import json, sys, tomllib; \
 		folder, bind, models = sys.argv[1], sys.argv[2], sys.argv[3:]; \
 		design = json.load(open("design.json")); bench = design["bench"]; \
 		period = [clock["period_ns"] for clock in design["clocks"] if clock["port"] == "clk"][0]; \
+		extra = tomllib.load(open("signoff/tpe.toml", "rb")).get("extra_bench", []); \
+		runs = bench["plusargs"] + [run for more in extra if more["top"] == bench["top"] for run in more["plusargs"]]; \
 		open(folder + "/top", "w").write(bench["top"] + "\n"); \
 		open(folder + "/files.f", "w").write("\n".join(models + design["files"] + bench["files"] + [bind]) + "\n"); \
-		open(folder + "/runs", "w").write("".join(f"{run} +period_ns={period}\n" for run in bench["plusargs"]))' \
+		open(folder + "/runs", "w").write("".join(f"{run} +period_ns={period}\n" for run in runs))' \
 		$(DRAIN_ACCESS_DIR) $(DRAIN_ACCESS_BIND) $(DRAIN_ACCESS_MODELS)
 	@total=0; failed=0; \
 	while read -r -u 3 plusargs; do \
