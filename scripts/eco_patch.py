@@ -1133,6 +1133,20 @@ def lay_out(patch, roots, cells, ports, layout, leaves):
                 layout.taken.add(cell.spare.instance)
         if not moved:
             break
+    # Reach of each cell for the record: base signals from the copy of the net nearest to it, as the
+    # connection takes them
+    for cell in cells:
+        points = []
+        for signal in cell.pins.values():
+            if signal[0][0] == "base":
+                candidates = base_points(signal)
+                if candidates:
+                    points.append(min(candidates, key=lambda point: distance(point, cell.spare.location)))
+            elif signal in producer:
+                points.append(producer[signal].spare.location)
+        points += [consumer.spare.location for consumer in consumers.get(cell.output, [])]
+        points += root_points.get(cell.output, [])
+        cell.reach = max((distance(cell.spare.location, point) for point in points), default=0.0)
 
     # Nets of the signals that spares drive
     net_of = {}
@@ -1681,6 +1695,21 @@ def run(args, report):
             report.add(f"  {cell.register}: {cell.spare.instance}, clock {base.net_names[cell.clock_net]}, "
                        f"{'complement' if storage[cell.register] else 'true value'} stored, "
                        f"on the chain between {driver} and {load} ({span:.1f} um)")
+
+    # Used spares, with the farthest pin that each one joins
+    with open(os.path.join(args.out, "spares_used.tsv"), "w") as out:
+        out.write("# spare\tkind\tcluster\tregister\tfarthest joined pin (um, Manhattan)\n")
+        for cell in sorted(cells, key=lambda item: item.spare.instance):
+            out.write(f"{cell.spare.instance}\t{cell.kind}\t{cell.spare.cluster}\t{cell.register or '-'}\t"
+                      f"{cell.reach:.1f}\n")
+    clusters = {}
+    for cell in cells:
+        clusters[cell.spare.cluster] = clusters.get(cell.spare.cluster, 0) + 1
+    reaches = sorted(cell.reach for cell in cells)
+    report.add(f"spares used in {len(clusters)} clusters: "
+               + (", ".join(f"{name} {count}" for name, count in sorted(clusters.items())) or "none"))
+    if reaches:
+        report.add(f"farthest joined pin: median {reaches[len(reaches) // 2]:.1f} um, largest {reaches[-1]:.1f} um")
 
     # Register map
     spare_of = {cell.register: cell.spare.instance for cell in cells if cell.kind == "flop"}
