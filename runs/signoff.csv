@@ -15,3 +15,19 @@ tpe,setup_slack_ns,0.071889
 tpe,synth_cells,44989
 tpe,timed_endpoints,46529
 tpe,wire_length_um,339608
+tpe_eco,bench_row_cycles,65857
+tpe_eco,bench_row_cycles_limit,65859
+tpe_eco,cell_area_um2,8072.89
+tpe_eco,core_area_um2,35709.7
+tpe_eco,core_aspect,5
+tpe_eco,die_area_um2,36809.6
+tpe_eco,excepted_endpoints,1390
+tpe_eco,exceptions,10
+tpe_eco,hold_slack_ns,0.012138
+tpe_eco,max_delays_ns,0.9375
+tpe_eco,period_ns,0.9375
+tpe_eco,power_mw,52.6222
+tpe_eco,setup_slack_ns,0.056958
+tpe_eco,synth_cells,45151
+tpe_eco,timed_endpoints,46589
+tpe_eco,wire_length_um,343932
