@@ -11,8 +11,10 @@ and clocking in :doc:`plan`.
 Views
 -----
 
-``make views`` builds every view from a clean checkout (``make signoff`` also
-runs the sign-off command on them). All paths are under ``build/tpe/``.
+The block of record is the base of release 1.2 with the change of release 1.3
+made in metal and vias alone. ``make metal-eco`` builds it and every view from
+a clean checkout, and ``make signoff`` also runs the sign-off command and our
+checks on them. All paths are under ``build/tpe/``.
 
 The block is timed in two ways. Its own timing, flat or alone, uses the
 netlist, the parasitics of one corner and the hand-off constraints of the mode
@@ -615,17 +617,17 @@ unused spare flop therefore has no clock edge and draws only leakage. A metal
 change takes a pin off the tie net and joins it to the new net, so no cell is
 added, moved or resized.
 
-A spare flop is clocked from a leaf net of the clock tree of its domain
-within a few micrometres, a net that drives register clock pins directly (the
-output of a leaf buffer, or of a clock gate for a register that shares that
-gate's enable). The extra pin adds well under a picosecond to that leaf, and
-its timing is checked at sign-off like any other. To put a used spare flop on
-a scan chain, one link of a nearby chain of the same clock is broken: the
-spare's SI goes to the QN net that drove the next flop's SI, that flop's SI
-goes to the spare's QN, and the spare's SE goes to a nearby branch of
-``scan_en``. The chain is then one flop longer with one more inversion, and
-``views/scan_chains.tsv`` and the test patterns must be regenerated. The
-trial below leaves its new flops off the chains.
+A spare flop is clocked from a leaf net of the clock tree of its domain, a
+net that drives register clock pins directly (the output of a leaf buffer).
+The extra pin adds well under a picosecond to that leaf, and its timing is
+checked at sign-off like any other. A used spare flop goes on a scan chain in
+metal too: one link of a chain between two flops of that same leaf net is
+broken, the spare's SI takes the QN net that drove the second flop's SI, the
+second flop's SI takes the spare's QN, and the spare's SE joins the second
+flop's branch of ``scan_en``. Both neighbours share the spare's clock net, so
+the new links have no skew to hold against. The chain is then one flop longer
+with one more inversion, so ``views/scan_chains.tsv`` and the test patterns
+must be generated again.
 
 A metal-only change can add a few registers and gates of the kinds above near
 a cluster, change a constant, or requalify, invert or reroute a control. It
@@ -633,18 +635,32 @@ cannot change a port or a pin, an SRAM or its connections, the slice
 registers' data path or add logic at the array's speed, since the spares are
 spread thinly and a gate of spares has slow, long wires. It cannot add more
 cells of a kind than a neighbourhood holds, size a cell up or use another
-threshold voltage, and every register that it adds stays outside scan test
-unless it is linked into a chain as described.
+threshold voltage.
 
-``make metal-eco ECO_PATCH=change.patch ECO_MAP=change.map`` runs such a
-change on the release build in ``build/tpe``. It checks the base against the
-digests recorded at the release (``eco/base.sha256``), applies the patch to a
-copy of the RTL, synthesizes it, maps the logic that differs onto the nearest
-free spares, rewires them on the base database, routes only the nets that it
-touched and writes the database, netlist, GDS, SPEF and views under
-``build/eco/tpe``. ``signoff/tpe_eco.toml`` signs the result off against the
-base, with the base layers frozen. The trial change in ``tests/eco/`` adds a
-sticky bit, set when a row is done, to bit 2 of ``CFG_STATUS``.
+Release 1.3 is such a change. It adds STATUS[4] (DRAIN_SAT, see
+:doc:`interface`, section "APB registers") to the base of release 1.2 with 114
+spare cells: 15 flip-flops (four column registers each for the rounding clip,
+the add clip and the -32,769 test of the shifted value, the sticky flag, its
+held copy for the status transfer and its copy in ``pclk``), 31 inverters, 23
+NAND2, 23 NOR2, 14 AOI21, 6 OAI21 and 2 XOR2, in 18 clusters, and the new
+input of the STATUS read. All 15 flip-flops are on the scan chains, which now
+hold 10,608 flops. The change needs new masks for M2 to M7 and V1 to V6, and
+no base layer differs from the GDS of release 1.2. ``views/spares.tsv`` marks
+each used spare with its nets. Of the spares, 415 are left (79 flip-flops);
+the farthest row site from a free spare flop is now 38.0 um, against 23.3 um
+from any spare flop in the base, since the change used every flop of the
+clusters around the drain. The run record is ``runs/r15_drain_sat_eco.rst``.
+
+``make metal-eco`` builds the block of record. It rebuilds the base from the
+sources of commit 464c9ce in ``build/base/src`` and checks it against the
+digests recorded at that release (``eco/base.sha256``), takes the change as
+the difference between the base's RTL and ``rtl/``, synthesizes ``rtl/``,
+maps the logic that differs onto the nearest free spares, rewires them on the
+base database, routes only the nets that it touched and writes the database,
+netlist, GDS, SPEF and views under ``build/tpe``. ``signoff/tpe_eco.toml``
+signs the result off against the base, with the base layers, placement, pins
+and outline frozen. The trial change of release 1.2 (``tests/eco/``) stays as
+data.
 
 Power
 -----

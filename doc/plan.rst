@@ -413,7 +413,13 @@ an ECO frees a pin by moving it from the tie net to a new net, a metal change.
 The same script checks the placed and the routed block: every listed spare in
 place, fixed and unmoved, no other cell under the spare names, at least 1% of
 the placed cells spare, and the farthest row site from a spare flip-flop
-within 30 um.
+within 30 um. On a changed block it also reports the spares that a change
+used and the farthest row site from a free spare flip-flop.
+
+Release 1.3 built STATUS[4] from 114 spares around the drain, ``u_cdc`` and
+``u_apb``, its 15 flip-flops among them, so the next change near the drain
+has fewer spares at hand: the farthest row site from a free spare flip-flop
+is 38.0 um there.
 
 Sizes and margins
 -----------------
