@@ -8,7 +8,10 @@ CTS_DB          := $(BUILD_DIR)/4_1_cts.odb
 GLOBAL_ROUTE_DB := $(BUILD_DIR)/5_1_route_global.odb
 ROUTE_GUIDES    := $(BUILD_DIR)/5_1_route_global.guide
 DETAIL_ROUTE_DB := $(BUILD_DIR)/5_2_route_detail.odb
-ECO_DB          := $(BUILD_DIR)/5_3_eco.odb
+# In a build folder where the metal-only stage made the block, its database is what the finish
+# takes, so that no rule of the views or checks goes back to the full flow
+ECO_DB          := $(firstword $(wildcard $(BUILD_DIR)/5_4_spare_eco.odb) $(BUILD_DIR)/5_3_eco.odb)
+export FINISH_INPUT := $(ECO_DB)
 FINAL_DB        := $(BUILD_DIR)/final.odb
 FINAL_DEF       := $(BUILD_DIR)/final.def
 FINAL_NETLIST   := $(BUILD_DIR)/final.v
