@@ -66,9 +66,10 @@ every port delay. The hand-off files write that register's arrival as a
 number instead. Its late arrival is added to each ``-max`` input delay and
 taken from each ``-max`` output delay, and its early arrival is used in the
 same way for ``-min``. For example, the 375 ps pixel budget at SS becomes an
-input delay of 697.30 ps, as the reference register's late arrival is 322.30
-ps (release run of 464c9ce). The arrivals differ between corners, so each file holds for its own corner
-only, and a session that reads one must load exactly that corner. The files
+input delay of 698.41 ps, as the reference register's late arrival is 323.41
+ps (release run of release 1.3, 2481543). The arrivals differ between corners, so
+each file holds for its own corner only, and a session that reads one must
+load exactly that corner. The files
 source nothing and need only the kit's Liberty, ``final.v`` and the SPEF. The
 header of each names its reference registers and their arrivals.
 
@@ -80,8 +81,8 @@ rule fails unless every port's worst setup and hold slack equals that of the
 mode's own constraints within 0.01 ps. The rule also fails if a file sources
 anything or names the install, its helper or a reference pin, and
 ``make views-cases`` shows that check failing on a hand-made file. On the
-routed block of the release run of 464c9ce (release 1.2) the four files gave
-the figures below.
+routed block of the release run of release 1.3 (2481543) the four files gave the
+figures below.
 
 .. list-table::
    :header-rows: 1
@@ -94,29 +95,29 @@ the figures below.
      - Largest gap at a port
    * - func
      - SS
-     - 66.53 ps
+     - 57.88 ps
      - 30.44 ps
      - 0.001 ps
    * - func
      - FF
      - 281.13 ps
      - 12.91 ps
-     - 0.001 ps
+     - 0.000 ps
    * - shift
      - SS
-     - 241.38 ps
+     - 223.26 ps
      - 30.44 ps
      - 0.001 ps
    * - shift
      - FF
-     - 577.54 ps
+     - 569.26 ps
      - 12.91 ps
-     - 0.001 ps
+     - 0.000 ps
 
 Each of the 437 ports had the same worst setup and hold slack with the
 hand-off file as with the mode's own constraints. These figures rest on the
 flow's SPEF, whereas the sign-off command extracts its own parasitics, so the
-worst func setup slack at SS reads 66.53 ps here and +71.9 ps at sign-off,
+worst func setup slack at SS reads 57.88 ps here and +57.0 ps at sign-off,
 and the worst FF hold slack 12.91 ps here and +12.1 ps at sign-off.
 
 Placement and routing
@@ -148,16 +149,16 @@ Clocks and timing
    * - ``clk``
      - 937.5 ps
      - 323 ps (300 to 334)
-     - 191 ps (178 to 199)
-     - 33.4 ps
+     - 192 ps (178 to 199)
+     - 33.7 ps
    * - ``pclk``
      - 10 ns
      - 161 ps (157 to 165)
-     - 83 ps (80 to 84)
-     - 7.2 ps
+     - 83 ps (80 to 85)
+     - 7.4 ps
 
 These figures come from ``scripts/clock_tree.tcl`` on the routed block (``make
-measure``) in the release run of 464c9ce (release 1.2, ``runs/r14_spares_eco.rst``).
+measure``) in the release run of release 1.3 (2481543, ``runs/r15_drain_sat_eco.rst``).
 ``clk`` enters at the middle of the south edge and runs on a trunk of three
 levels of BUFx16f cells (1, 2 and 4) along the long axis at mid height, on
 wires of twice the width and spacing, to four taps; below them the tree has
@@ -165,7 +166,7 @@ two to four more levels of buffers and clock gates, six to eight in all from
 the port to a register. Each clock gate drives its registers directly, and
 each SRAM is clocked through a gate of its own beside its clock pin, which
 passes the clock only in cycles with chip enable. The port registers of
-``clk`` lie within 16.2 ps of the mean insertion at SS (7.8 ps at FF), so the
+``clk`` lie within 16.4 ps of the mean insertion at SS (7.9 ps at FF), so the
 top should balance its own registers to the mean. The external
 delays that the block assumes are the specification's: 375 ps on the pixel
 stream, 470 ps on the parameter stream, 420 ps on the token stream and 4.0 ns
@@ -189,7 +190,7 @@ of func mode at that corner. It writes ``reports/model_compare.txt`` and fails
 if any figure is missing. For an input it gives setup and hold, and for an
 output the latest and earliest clock-to-output, each in ps from the clock edge
 at the block's clock pin, as a Liberty model states them. The table below came
-from the routed block of the release run of 464c9ce (release 1.2) and its
+from the routed block of the release run of release 1.3 (2481543) and its
 models. The model and the block agree within 0.8 ps on every figure.
 
 .. list-table::
@@ -206,143 +207,143 @@ models. The model and the block agree within 0.8 ps on every figure.
    * - pixel
      - ``pix_tvalid``
      - Setup
-     - 106.21
-     - 106.17
-     - 26.80
-     - 26.80
+     - 106.06
+     - 106.01
+     - 26.69
+     - 26.68
    * - pixel
      - ``pix_tvalid``
      - Hold
-     - 187.94
-     - 187.74
-     - 123.81
-     - 123.69
+     - 188.11
+     - 187.91
+     - 123.94
+     - 123.82
    * - pixel
      - ``pix_tready``
      - Clock to output, latest
-     - 595.14
-     - 594.88
-     - 332.55
-     - 332.28
+     - 595.31
+     - 595.05
+     - 332.67
+     - 332.41
    * - pixel
      - ``pix_tready``
      - Clock to output, earliest
-     - 498.83
-     - 499.29
-     - 285.62
-     - 285.87
+     - 498.99
+     - 499.44
+     - 285.73
+     - 285.99
    * - parameter
      - ``prm_tvalid``
      - Setup
-     - -91.84
-     - -91.88
-     - -71.33
-     - -71.22
+     - -92.38
+     - -92.42
+     - -71.66
+     - -71.54
    * - parameter
      - ``prm_tvalid``
      - Hold
-     - 205.49
-     - 205.30
-     - 136.82
-     - 136.71
+     - 206.00
+     - 205.81
+     - 137.15
+     - 137.03
    * - parameter
      - ``prm_tready``
      - Clock to output, latest
-     - 492.01
-     - 492.46
-     - 278.07
-     - 278.01
+     - 492.54
+     - 493.00
+     - 278.41
+     - 278.35
    * - parameter
      - ``prm_tready``
      - Clock to output, earliest
-     - 414.62
-     - 415.15
-     - 240.11
-     - 240.45
+     - 415.11
+     - 415.65
+     - 240.41
+     - 240.75
    * - token
      - ``tok_tready``
      - Setup
-     - 46.86
-     - 46.82
-     - 9.76
-     - 9.76
+     - 46.68
+     - 46.64
+     - 9.64
+     - 9.64
    * - token
      - ``tok_tready``
      - Hold
-     - 184.28
-     - 184.13
-     - 124.17
-     - 124.08
+     - 184.48
+     - 184.34
+     - 124.31
+     - 124.21
    * - token
      - ``tok_tvalid``
      - Clock to output, latest
-     - 561.87
-     - 561.66
+     - 562.08
+     - 561.86
+     - 313.65
      - 313.52
-     - 313.38
    * - token
      - ``tok_tvalid``
      - Clock to output, earliest
-     - 477.34
-     - 478.07
-     - 272.19
-     - 272.39
+     - 477.53
+     - 478.25
+     - 272.30
+     - 272.52
    * - APB
      - ``apb_psel``
      - Setup
+     - 280.82
      - 280.69
-     - 280.56
-     - 147.64
-     - 147.65
+     - 147.56
+     - 147.57
    * - APB
      - ``apb_psel``
      - Hold
-     - 28.01
-     - 27.88
-     - 19.35
-     - 19.26
+     - 30.87
+     - 30.75
+     - 19.36
+     - 19.28
    * - APB
      - ``apb_pready``
      - Clock to output, latest
-     - 339.37
-     - 339.78
-     - 173.86
-     - 173.90
+     - 340.12
+     - 340.52
+     - 174.24
+     - 174.28
    * - APB
      - ``apb_pready``
      - Clock to output, earliest
-     - 285.90
-     - 286.40
-     - 149.64
-     - 149.87
+     - 286.59
+     - 287.09
+     - 149.96
+     - 150.20
    * - scan
      - ``scan_in[0]``
      - Setup
-     - -112.28
-     - -112.30
-     - -86.12
-     - -86.11
+     - -112.44
+     - -112.47
+     - -86.23
+     - -86.23
    * - scan
      - ``scan_in[0]``
      - Hold
-     - 205.12
-     - 204.90
-     - 134.32
-     - 134.19
+     - 205.30
+     - 205.08
+     - 134.45
+     - 134.33
    * - scan
      - ``scan_out[0]``
      - Clock to output, latest
-     - 512.01
-     - 512.22
-     - 286.55
-     - 286.62
+     - 512.14
+     - 512.35
+     - 286.66
+     - 286.73
    * - scan
      - ``scan_out[0]``
      - Clock to output, earliest
-     - 441.64
-     - 442.09
-     - 250.55
-     - 250.91
+     - 441.77
+     - 442.21
+     - 250.65
+     - 251.01
 
 A negative setup means that data may arrive after the clock edge at the pin,
 since the clock reaches the registers some 320 ps later at SS. The same
@@ -365,11 +366,12 @@ The block has 9 scan chains. Chains 0 to 7 are clocked by ``clk`` and chain 8
 by ``pclk``, and no chain mixes the two. The scan flip-flops (SDFHx1 to
 SDFHx4) have only an inverting output, so every flop inverts the data it
 shifts on. The clock tree stage stitches each QN straight to the next SI, and
-hold cells on a link do not invert. In release 1.2 the repairs put inverters
-on a few links of chains 2, 3, 4, 6 and 7, always in pairs (the trace counts 2
-to 6 more inverting stages on those chains than flops), so a chain of an even
-number of flops still passes data through uninverted, and one of an odd
-number inverts it. ``views/scan_chains.tsv`` gives the polarity at each SI.
+hold cells on a link do not invert. The repairs of release 1.2 put inverters
+on a few links of chains 2, 3, 4, 6 and 7, always in pairs. The trace of
+release 1.3 still counts 2 to 6 more inverting stages on those chains than
+flops, so a chain of an even number of flops still passes data through
+uninverted, and one of an odd number inverts it. ``views/scan_chains.tsv``
+gives the polarity at each SI.
 
 .. list-table::
    :header-rows: 1
@@ -394,31 +396,31 @@ number inverts it. ``views/scan_chains.tsv`` gives the polarity at each SI.
      - ``clk``
      - Inverted
    * - 2
-     - 1,307
+     - 1,308
      - ``scan_in[2]``
      - ``scan_out[2]``
      - ``clk``
-     - Inverted
+     - Not inverted
    * - 3
-     - 1,307
+     - 1,313
      - ``scan_in[3]``
      - ``scan_out[3]``
      - ``clk``
      - Inverted
    * - 4
-     - 1,306
+     - 1,309
      - ``scan_in[4]``
      - ``scan_out[4]``
      - ``clk``
-     - Not inverted
+     - Inverted
    * - 5
-     - 1,307
+     - 1,309
      - ``scan_in[5]``
      - ``scan_out[5]``
      - ``clk``
      - Inverted
    * - 6
-     - 1,307
+     - 1,309
      - ``scan_in[6]``
      - ``scan_out[6]``
      - ``clk``
@@ -430,25 +432,28 @@ number inverts it. ``views/scan_chains.tsv`` gives the polarity at each SI.
      - ``clk``
      - Inverted
    * - 8
-     - 139
+     - 140
      - ``scan_in[8]``
      - ``scan_out[8]``
      - ``pclk``
-     - Inverted
+     - Not inverted
 
-All 10,593 scan flip-flops of the design lie on a chain; the 94 spare
-flip-flops lie on none (see "Spare cells and metal-only changes"). ``views/scan_chains.tsv`` lists
-each chain's flops in order from ``scan_in``, with the polarity at each SI
-against ``scan_in``, for test pattern generation. ``scripts/scan_chains.py``
+All 10,608 scan flip-flops of the design lie on a chain, and the 79 spare
+flip-flops that are left lie on none (see "Spare cells and metal-only
+changes"). The 15 flops that the change of release 1.3 added are on chains 2
+to 6 and 8. ``views/scan_chains.tsv`` lists each chain's flops in order from
+``scan_in``, with the polarity at each SI against ``scan_in``, for test
+pattern generation. ``scripts/scan_chains.py``
 traces it in the final DEF from each ``scan_in`` through SI and QN, across any
 buffers and inverters on the links, to ``scan_out``. The order can change
 after the stitch, so it is never copied from the stitcher's list. The trace
 fails if a chain stops short of its ``scan_out``, branches, ends on another
 chain's output or reaches a flop twice. The table comes from the routed block
-of the release run of 464c9ce (release 1.2). The clock tree stage stitches the chains again
-in the order of the tree, so the order differs from the stitcher's list, and
-``scan_chains_cts.tsv`` in the build folder holds it. The trace in the final
-DEF gave the same order.
+of the release run of release 1.3 (2481543). The clock tree stage stitches the chains
+again in the order of the tree, so the order differs from the stitcher's list,
+and ``scan_chains_cts.tsv`` in the base's build folder
+(``build/base/src/build/tpe``) holds it. The trace in the final DEF gave the
+same order with the 15 new flops inserted.
 
 .. list-table::
    :header-rows: 1
@@ -481,7 +486,7 @@ at-speed capture is not claimed, so the block is not timed for
 transition-fault patterns.
 
 The registers reset synchronously, so the bypass is a data path to the D pins
-of 475 registers from ``rst_n`` and 77 from ``presetn``, with no recovery or
+of 477 registers from ``rst_n`` and 77 from ``presetn``, with no recovery or
 removal check. Two kinds of path in capture are timed by neither func nor
 shift: the switch of ``scan_en`` at the SE pins, and the hold of the reset
 bypass. The table gives the mode that times each path of capture.
@@ -505,7 +510,7 @@ bypass. The table gives the mode that times each path of capture.
    * - ``rst_n`` and ``presetn`` to the registers, hold
      - ``clk``, ``pclk``
      - none; see below
-   * - ``scan_en`` to the SE pins of 10,593 flops and 861 clock gates
+   * - ``scan_en`` to the SE pins of 10,608 flops and 861 clock gates
      - ``clk``, ``pclk``
      - capture
    * - ``scan_mode``
@@ -535,17 +540,17 @@ the input net unbuffered.
      - ``scan_en`` setup
      - ``scan_en`` hold
    * - SS
-     - 241.38 ps
+     - 223.26 ps
      - 30.44 ps
-     - 4,747.59 ps
-     - 57.76 ps
+     - 4,743.53 ps
+     - 56.84 ps
    * - FF
-     - 577.54 ps
+     - 569.26 ps
      - 12.91 ps
-     - 5,297.67 ps
-     - 25.25 ps
+     - 5,296.54 ps
+     - 25.35 ps
 
-These figures come from the release run of 464c9ce (release 1.2). The worst
+These figures come from the release run of release 1.3 (2481543). The worst
 setup is the reset bypass, as in shift. On the layout of release 1.0 the
 check failed: hold of ``scan_en`` at the SE pin of
 ``u_cdc.working_eps_q[27]``, which hung on the input net unbuffered, read
@@ -665,10 +670,10 @@ data.
 Power
 -----
 
-On the sustained workload the block draws 52.5 mW, of which the sign-off
+On the sustained workload the block draws 52.6 mW, of which the sign-off
 command puts 25.6 mW in the eight SRAMs (16.0 mW of it the fixed 2.0 mW per
 SRAM), 6.8 mW in the clock network, 12.1 mW in the registers and 1.1 mW in
-leakage (release run of 464c9ce, release 1.2). The static drop inside the
+leakage (release run of release 1.3, 2481543). The static drop inside the
 block is 0.88% of the supply, with ideal supplies at its M9 pins and each SRAM
 counted at the specification's 2.0 mW. The drop of the top's grid adds to
 it, and the two together must stay within the chip's budget. Both figures

@@ -199,3 +199,25 @@ SRAMs excluded. Records are in this folder.
      - 0
      - 8,073
      - :doc:`r14_spares_eco`
+   * - r15
+     - 2481543
+     - release 1.3, block of record (1.2 base, change in metal), SIGNOFF PASS under --release
+     - 49,795
+     - +57.0
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 8,073
+     - :doc:`r15_drain_sat_eco`
+   * - r15 respin
+     - 4162383, whole flow from ``rtl/``
+     - all-layer respin of the RTL of 1.3, every check but record passed
+     - 49,812
+     - +42.6
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 8,060
+     - :doc:`r15_drain_sat_eco`
