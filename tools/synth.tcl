@@ -21,7 +21,14 @@ set_keep_registers
 set_design_rules -same_polarity -keep_macros
 set_clock_gating -cells $clock_gate
 
-read_rtl -top $::env(DESIGN) $::env(RTL_FILES)
+# Defines of the part (the 1200 MHz grade's pipeline stages), none for the part of record
+set define_options {}
+if {[info exists ::env(RTL_DEFINES)]} {
+    foreach define $::env(RTL_DEFINES) {
+        lappend define_options -define $define
+    }
+}
+read_rtl -top $::env(DESIGN) {*}$define_options $::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(FUNC_SDC)
 
 synthesize -stages $out_dir/synth_hints

@@ -20,7 +20,7 @@ define run_synthesis
 mkdir -p $(1) $(LOG_DIR)
 SYNTH_DIR=$(1) THREADS=$(THREADS) DESIGN=$(DESIGN) SYNTH_LIBS="$(SYNTH_LIBS)" \
 	DONT_USE_CELLS="$(DONT_USE_CELLS)" CLOCK_GATE_CELL=$(CLOCK_GATE_CELL) \
-	FUNC_SDC=$(FUNC_SDC) RTL_FILES="$(RTL_FILES)" \
+	FUNC_SDC=$(FUNC_SDC) RTL_FILES="$(RTL_FILES)" RTL_DEFINES="$(RTL_DEFINES)" \
 	$(GATESYN) tools/synth.tcl 2>&1 | tee $(LOG_DIR)/1_synth.log
 grep -q '^Note: \[FLOW-040\]' $(LOG_DIR)/1_synth.log
 endef
