@@ -31,7 +31,11 @@ if {[info exists ::env(RTL_DEFINES)]} {
 read_rtl -top $::env(DESIGN) {*}$define_options $::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(FUNC_SDC)
 
-synthesize -stages $out_dir/synth_hints
+set effort_options {}
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+    set effort_options [list -effort $::env(SYNTH_EFFORT)]
+}
+synthesize {*}$effort_options -stages $out_dir/synth_hints
 write_hints $out_dir/synth_hints
 
 # Reports and netlist
