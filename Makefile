@@ -5,7 +5,24 @@ DESIGN  := tpe
 THREADS ?= 4
 PYTHON  ?= python3
 
-BUILD_DIR := build/$(DESIGN)
+# Part: 1066 is the 1066.7 MHz part of record, 1200 the 1200 MHz speed grade. Every tool that reads
+# the constraints gets the part in its environment, and the grade builds in a folder of its own.
+GRADE ?= 1066
+export TPE_GRADE := $(GRADE)
+ifeq ($(GRADE),1200)
+LEVEL        := tpe_1200
+DESIGN_JSON  := design_1200.json
+PNR_SETTINGS := flow/settings_1200.tcl
+else ifeq ($(GRADE),1066)
+LEVEL        := tpe
+DESIGN_JSON  := design.json
+else
+$(error GRADE is $(GRADE), neither 1066 nor 1200)
+endif
+
+BUILD_DIR := build/$(LEVEL)
+# The level's sign-off configuration, whose extra bench runs our RTL checks take too
+LEVEL_CONFIG := signoff/$(LEVEL).toml
 LOG_DIR   := $(BUILD_DIR)/logs
 STAMP_DIR := $(BUILD_DIR)/stamps
 
@@ -15,15 +32,17 @@ SHELL := /bin/bash
 
 # RTL in the order of design.json where it exists. Kit models stay out:
 # synthesis takes the SRAM and the clock gate from Liberty.
-ifneq ($(wildcard design.json),)
-RTL_FILES ?= $(filter rtl/%,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+ifneq ($(wildcard $(DESIGN_JSON)),)
+RTL_FILES ?= $(filter rtl/%,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))'))
+CLK_PERIOD_NS := $(shell $(PYTHON) -c 'import json; print([clock["period_ns"] for clock in json.load(open("$(DESIGN_JSON)"))["clocks"] if clock["port"] == "clk"][0])')
+RTL_DEFINES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("defines") or []))')
 else
 RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
 
 FUNC_SDC  := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
-SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/tpe_common.sdc
+SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/tpe_common.sdc constraints/tpe_grade.sdc
 
 .PHONY: all synth place equivalence ci-flow clean FORCE
 all: ci-flow

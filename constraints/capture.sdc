@@ -1,6 +1,7 @@
 # tpe scan capture mode, both clocks from the tester. Times in ps, loads in fF.
 
 # Clocks
+source [file join [file dirname [info script]] tpe_grade.sdc]
 # Capture runs at the shift period, since at-speed capture is not claimed.
 set clk_period 10000.0
 set pclk_period 10000.0
@@ -38,7 +39,7 @@ set_input_delay {*}$pclk_outside -max 4000.0 -add_delay $scan_enable
 set_input_delay {*}$pclk_outside -min 0.0    -add_delay $scan_enable
 # Each SE pin is timed against the delay of its own domain. The delay against
 # the other clock describes the same tester edge, but the timer takes it as a
-# crossing and holds it to the crossing bound of 937.5 ps, which the 4.0 ns
+# crossing and holds it to the crossing bound of one core period, which the 4.0 ns
 # budget alone exceeds. We cut those launches.
 set_false_path -from [get_clocks clk]  -through $scan_enable -to [get_clocks pclk]
 set_false_path -from [get_clocks pclk] -through $scan_enable -to [get_clocks clk]

@@ -1,7 +1,8 @@
 # tpe functional mode. Times in ps, loads in fF.
 
 # Clocks
-set clk_period 937.5
+source [file join [file dirname [info script]] tpe_grade.sdc]
+set clk_period $core_period
 set pclk_period 10000.0
 
 # Test controls

@@ -1,6 +1,7 @@
 # tpe scan shift mode, both clocks from the tester. Times in ps, loads in fF.
 
 # Clocks
+source [file join [file dirname [info script]] tpe_grade.sdc]
 set clk_period 10000.0
 set pclk_period 10000.0
 

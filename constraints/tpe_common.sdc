@@ -1,4 +1,4 @@
-# tpe constraints shared by func.sdc and shift.sdc, which set clk_period,
+# tpe constraints shared by the modes, which set core_period, clk_period,
 # pclk_period and the case analysis before sourcing this file.
 
 # Clocks
@@ -71,9 +71,9 @@ set pclk_scan_out [get_ports {scan_out[8]}]
 # Clock domain crossings
 # clk and pclk are asynchronous. Every crossing is a two-flop synchroniser or
 # data held stable until the handshake returns, so we bound the wire and
-# logic delay to one clk period and drop the hold check.
-set_max_delay 937.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 937.5 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# logic delay to one core period and drop the hold check.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
@@ -86,5 +86,5 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set resets [get_ports {rst_n presetn}]
 set_input_delay 0.0 -clock clk  [get_ports rst_n]
 set_input_delay 0.0 -clock pclk [get_ports presetn]
-set_max_delay 937.5 -ignore_clock_latency -from $resets
+set_max_delay $core_period -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets

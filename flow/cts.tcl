@@ -408,6 +408,80 @@ foreach gate $gates {
 }
 puts "clock gates raised one level: $gates_raised, leaf buffers left without loads removed: $leaves_removed"
 
+# SRAM gates hung one level higher
+# An SRAM needs about 50 ps of hold on its inputs (typical view with its derate), which the
+# registers that write it, clocked with it, give only through hold cells. Where the settings ask
+# for it, each SRAM gate is moved ahead of its leaf buffer as above, so that the SRAM is clocked a
+# buffer's delay before its writers. A gate on a trunk tap stays, since the tap's load is balanced.
+set sram_gates_raised 0
+if {[info exists cts_raised_sram_gates] && $cts_raised_sram_gates} {
+  foreach gate [dict keys $sram_gates] {
+    set leaf [[$gate findITerm CLK] getNet]
+    set buffer [[$leaf getFirstOutput] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]] || [string match clk_trunk_* [$buffer getName]]} {
+      continue
+    }
+    set parent [[$buffer findITerm A] getNet]
+    if {[$parent isDoNotTouch] || [$leaf isDoNotTouch]} {
+      continue
+    }
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $parent
+    incr sram_gates_raised
+    if {[llength [$leaf getITerms]] == 1} {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $leaf
+    }
+  }
+}
+puts "SRAM clock gates raised one level: $sram_gates_raised"
+
+# Port register leaves hung one level higher
+# A register that takes an input port straight sees the port's minimum delay of 0 at the mean
+# clock arrival, so a register clocked at or after the mean needs hold cells. Where the settings
+# name such registers, each leaf buffer that drives mostly them is fed from the net ahead of its
+# parent buffer, which clocks them a buffer's delay before the mean and still within the port
+# skew that sign-off allows.
+set leaves_raised 0
+if {[info exists cts_raised_leaf_registers] && $cts_raised_leaf_registers ne ""} {
+  set leaf_buffers [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp $cts_raised_leaf_registers [$inst getName]]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL"} {
+      continue
+    }
+    set driver [[[$clock_pin getNet] getFirstOutput] getInst]
+    if {[string match BUF* [[$driver getMaster] getName]]} {
+      dict set leaf_buffers $driver 1
+    }
+  }
+  foreach buffer [dict keys $leaf_buffers] {
+    set leaf [[$buffer findITerm Y] getNet]
+    set others 0
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isInputSignal] && ![regexp $cts_raised_leaf_registers [[$iterm getInst] getName]]} {
+        incr others
+      }
+    }
+    set parent [[$buffer findITerm A] getNet]
+    set upper [[$parent getFirstOutput] getInst]
+    if {$others * 4 > [llength [$leaf getITerms]] || $upper eq "NULL" || ![string match BUF* [[$upper getMaster] getName]]} {
+      continue
+    }
+    set grandparent [[$upper findITerm A] getNet]
+    if {[$leaf isDoNotTouch] || [$parent isDoNotTouch]} {
+      continue
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $grandparent
+    incr leaves_raised
+  }
+}
+puts "port register leaves raised one level: $leaves_raised"
+
 # Wider and further spaced wires on the trunk, which runs up to 100 um between cells
 create_ndr -name clock_trunk -width $cts_ndr_width -spacing $cts_ndr_spacing
 foreach net $trunk_nets {

@@ -3,7 +3,7 @@
 include tools/pnr_tools.mk
 
 PNR_SETTINGS ?= flow/settings.tcl
-PNR_COMMON   := $(PNR_SETTINGS) flow/tclsettings.py
+PNR_COMMON   := $(sort $(PNR_SETTINGS) flow/settings.tcl) flow/tclsettings.py
 TIMING_FILES := flow/timing_setup.tcl flow/place_report.tcl $(SDC_FILES)
 LAYOUT_ENV   := NETLIST=$(SYNTH_NETLIST) FUNC_SDC=$(FUNC_SDC) PNR_SETTINGS=$(PNR_SETTINGS)
 

@@ -185,7 +185,7 @@ measure: $(FINAL_DEF) $(FINAL_SPEF)
 # clock activity tables read the sign-off command's power per instance and pin activity on the
 # sustained workload, so they need a sign-off run of the same build in SIGNOFF_OUT.
 TABLES_DIR  := $(BUILD_DIR)/reports/tables
-SIGNOFF_OUT ?= build/signoff/tpe
+SIGNOFF_OUT ?= build/signoff/$(LEVEL)
 SRAM_LIB    := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 TABLE_CLOCK_ENV = $(call CLOCK_ENV,$(1)) CLOCK_REPORT=$(TABLES_DIR)/clock_report_$(1).txt
 
@@ -195,7 +195,7 @@ measure-tables:
 	$(PYTHON) scripts/cell_kinds.py --def $(FINAL_DEF) --netlist $(FINAL_NETLIST) --tsv $(TABLES_DIR)/cell_kinds.tsv \
 		> $(TABLES_DIR)/cell_kinds.txt
 	$(PYTHON) scripts/power_groups.py --def $(FINAL_DEF) --netlist $(FINAL_NETLIST) \
-		--instances $(SIGNOFF_OUT)/power/instances.tsv --sram-liberty $(SRAM_LIB) --period-ns 0.9375 --macro-mw 2.0 \
+		--instances $(SIGNOFF_OUT)/power/instances.tsv --sram-liberty $(SRAM_LIB) --period-ns $(CLK_PERIOD_NS) --macro-mw 2.0 \
 		> $(TABLES_DIR)/power_groups.txt
 	$(PYTHON) scripts/clock_activity.py --activity $(SIGNOFF_OUT)/activity/activity.tcl --netlist $(FINAL_NETLIST) \
 		--spare-prefix $(SPARE_PREFIX) > $(TABLES_DIR)/clock_activity.txt
@@ -296,11 +296,30 @@ $(MAKE) capture-timing || echo capture-timing >> $(SIGNOFF_FAILED)
 @echo "sign-off command and own checks passed"
 endef
 
-signoff: metal-eco
+# Each part signs off in its own build folder: the 1066.7 MHz block of record, the released base
+# with the change in metal, under signoff/tpe_eco.toml, and the 1200 MHz grade, the full flow from
+# rtl/, under signoff/tpe_1200.toml. make signoff runs both, and fails if either fails.
+ifeq ($(GRADE),1200)
+SIGNOFF_BUILD  := gds views
+SIGNOFF_CONFIG := signoff/tpe_1200.toml
+else
+SIGNOFF_BUILD  := metal-eco
+SIGNOFF_CONFIG := signoff/tpe_eco.toml
+endif
+
+.PHONY: signoff-part
+signoff-part: $(SIGNOFF_BUILD)
 	rm -f $(SIGNOFF_FAILED)
-	unset MAKEFLAGS MFLAGS MAKELEVEL; $(call run_signoff,signoff/tpe_eco.toml,-j $(SIGNOFF_JOBS),$(LOG_DIR)/signoff.log) \
+	unset MAKEFLAGS MFLAGS MAKELEVEL; $(call run_signoff,$(SIGNOFF_CONFIG),-j $(SIGNOFF_JOBS),$(LOG_DIR)/signoff.log) \
 		|| echo "sign-off command" >> $(SIGNOFF_FAILED)
 	$(own_checks)
+
+signoff:
+	status=0; \
+	for grade in 1066 1200; do \
+		$(MAKE) --no-print-directory signoff-part GRADE=$$grade || { status=1; echo "sign-off of part $$grade: FAIL"; }; \
+	done; \
+	exit $$status
 
 respin-signoff: gds views
 	rm -f $(SIGNOFF_FAILED)

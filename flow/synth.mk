@@ -19,8 +19,17 @@ SLVT_SS_LIBS := \
 DRIVER_LIBS := $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 MACRO_LIBS  := $(LIB_DIR)/fakeram_256x128.lib
 
-# Macros last: the first library sets the units (ps, fF)
-SYNTH_LIBS := $(LVT_SS_LIBS) $(DRIVER_LIBS) $(MACRO_LIBS)
+# Macros last: the first library sets the units (ps, fF). The 1200 MHz grade also maps logic to
+# SLVT, within the specification's 32% of cells, and builds at high effort: LVT alone took 1,700
+# more cells (full adders split into XOR and majority gates) and put the placed block over 50,000
+# cells. Flops stay LVT.
+ifeq ($(GRADE),1200)
+SYNTH_LIBS   := $(LVT_SS_LIBS) $(filter-out %_SEQ_SLVT_SS_nldm_220123.lib,$(SLVT_SS_LIBS)) $(DRIVER_LIBS) $(MACRO_LIBS)
+SYNTH_EFFORT := high
+else
+SYNTH_LIBS   := $(LVT_SS_LIBS) $(DRIVER_LIBS) $(MACRO_LIBS)
+SYNTH_EFFORT :=
+endif
 
 # Layout may bring in SLVT cells, so the equivalence check reads them too
 EQUIV_LIBS := $(LVT_SS_LIBS) $(SLVT_SS_LIBS) $(DRIVER_LIBS) $(MACRO_LIBS)
@@ -39,6 +48,8 @@ SYNTH_SETTINGS := \
 	"SYNTH_LIBS=$(SYNTH_LIBS)" \
 	"DONT_USE_CELLS=$(DONT_USE_CELLS)" \
 	"CLOCK_GATE_CELL=$(CLOCK_GATE_CELL)" \
+	"RTL_DEFINES=$(RTL_DEFINES)" \
+	"SYNTH_EFFORT=$(SYNTH_EFFORT)" \
 	"TOOL=$(SYNTH_TOOL_VERSION)"
 
 $(STAMP_DIR)/synth.stamp: FORCE

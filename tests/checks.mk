@@ -44,15 +44,15 @@ drain-access:
 	rm -rf $(DRAIN_ACCESS_DIR)
 	mkdir -p $(DRAIN_ACCESS_DIR)
 	$(PYTHON) -c 'import json, sys, tomllib; \
-		folder, bind, models = sys.argv[1], sys.argv[2], sys.argv[3:]; \
-		design = json.load(open("design.json")); bench = design["bench"]; \
+		folder, bind, config = sys.argv[1], sys.argv[2], sys.argv[3]; models = sys.argv[5:]; \
+		design = json.load(open(sys.argv[4])); bench = design["bench"]; \
 		period = [clock["period_ns"] for clock in design["clocks"] if clock["port"] == "clk"][0]; \
-		extra = tomllib.load(open("signoff/tpe.toml", "rb")).get("extra_bench", []); \
+		extra = tomllib.load(open(config, "rb")).get("extra_bench", []); \
 		runs = bench["plusargs"] + [run for more in extra if more["top"] == bench["top"] for run in more["plusargs"]]; \
 		open(folder + "/top", "w").write(bench["top"] + "\n"); \
 		open(folder + "/files.f", "w").write("\n".join(models + design["files"] + bench["files"] + [bind]) + "\n"); \
 		open(folder + "/runs", "w").write("".join(f"{run} +period_ns={period}\n" for run in runs))' \
-		$(DRAIN_ACCESS_DIR) $(DRAIN_ACCESS_BIND) $(DRAIN_ACCESS_MODELS)
+		$(DRAIN_ACCESS_DIR) $(DRAIN_ACCESS_BIND) $(LEVEL_CONFIG) $(DESIGN_JSON) $(DRAIN_ACCESS_MODELS)
 	@total=0; failed=0; \
 	while read -r -u 3 plusargs; do \
 		total=$$((total + 1)); log=$(DRAIN_ACCESS_DIR)/run$$total.log; start=$$(date +%s%N); \
@@ -68,6 +68,6 @@ drain-access:
 		echo "$$plusargs: FAIL, $$problem ($$log)"; \
 		{ grep -E 'drain SRAM [0-9]+: ' $$log || tail -n 3 $$log; } | awk '!seen[$$0]++' | head -n 3 | sed 's/^/    /' || true; \
 	done 3< $(DRAIN_ACCESS_DIR)/runs; \
-	if test $$total -eq 0; then echo "drain SRAM access: FAIL, design.json lists no bench runs"; exit 1; fi; \
+	if test $$total -eq 0; then echo "drain SRAM access: FAIL, $(DESIGN_JSON) lists no bench runs"; exit 1; fi; \
 	if test $$failed -ne 0; then echo "drain SRAM access: FAIL in $$failed of $$total runs"; exit 1; fi; \
 	echo "drain SRAM access: PASS in $$total of $$total runs"
