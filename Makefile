@@ -52,6 +52,7 @@ include flow/synth.mk
 include flow/pnr.mk
 include flow/post.mk
 include tests/checks.mk
+include tests/cdc_status/cdc_status.mk
 include flow/release.mk
 include flow/eco.mk
 include flow/eco_masks.mk
@@ -108,13 +109,13 @@ clean:
 FORCE:
 
 # Continuous integration: function sign-off, the drain SRAM access check,
-# the flow through placement, equivalence, the early constraint checks and
-# the floorplan checks. Every step runs, and the summary line counts them.
+# the flow through placement, equivalence, the early constraint checks of both
+# parts and the floorplan checks. Every step runs, and the summary line counts them.
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 4
 CI_DIR       := $(BUILD_DIR)/ci
-CI_STEPS     := tools-check ci-lock ci-function ci-drain-access ci-flow-steps ci-early ci-floorplan-cases \
-	ci-measure-cases ci-eco-cases ci-eco-masks-cases ci-model ci-ncol
+CI_STEPS     := tools-check ci-lock ci-function ci-drain-access ci-flow-steps ci-early ci-early-1200 \
+	ci-floorplan-cases ci-measure-cases ci-eco-cases ci-eco-masks-cases ci-model ci-ncol
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -141,6 +142,13 @@ ci-flow-steps: ci-flow
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/tpe.toml --early $(BUILD_DIR)/3_4_place_dp.def -j $(SIGNOFF_JOBS) \
 		--out $(CI_DIR)/early
+
+# The 1200 MHz grade, placed in its own folder with its floorplan and spare checks, and its
+# constraints held to the grade's limits on the placed DEF
+ci-early-1200:
+	$(MAKE) --no-print-directory GRADE=1200 place
+	$(SIGNOFF) run signoff/tpe_1200.toml --early build/tpe_1200/3_4_place_dp.def -j $(SIGNOFF_JOBS) \
+		--out $(CI_DIR)/early_1200
 
 ci-floorplan-cases: check-floorplan-cases
 
