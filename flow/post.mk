@@ -203,6 +203,22 @@ measure-tables:
 	$(call run_layout,scripts/clock_report.tcl,$(TABLES_DIR)/clock_report_fast.log,$(call TABLE_CLOCK_ENV,fast))
 	@echo "tables in $(TABLES_DIR)"
 
+# Setup deficit by unit: every clk endpoint within DEFICIT_LIMIT_PS of failing, by unit, on the placed
+# database with estimated wires, or on a routed one with its SPEF (DEFICIT_SPEF)
+DEFICIT_DB       ?= $(DETAIL_PLACE_DB)
+DEFICIT_LIMIT_PS ?= 400
+DEFICIT_GOAL_PS  ?= 25
+DEFICIT_DIR      := $(BUILD_DIR)/reports/deficit
+
+.PHONY: deficit-table
+deficit-table:
+	mkdir -p $(DEFICIT_DIR)
+	$(call run_layout,scripts/deficit_paths.tcl,$(DEFICIT_DIR)/deficit_paths.log,$(LAYOUT_ENV) \
+		DEFICIT_DB=$(DEFICIT_DB) DEFICIT_OUT=$(DEFICIT_DIR)/paths.tsv DEFICIT_LIMIT_PS=$(DEFICIT_LIMIT_PS) \
+		$(if $(DEFICIT_SPEF),DEFICIT_SPEF=$(DEFICIT_SPEF))) || { grep 'deficit paths' $(DEFICIT_DIR)/deficit_paths.log; exit 1; }
+	$(PYTHON) scripts/deficit_by_unit.py $(DEFICIT_DIR)/paths.tsv --goal $(DEFICIT_GOAL_PS) \
+		--title "$(DEFICIT_DB) at $(CLK_PERIOD_NS) ns" | tee $(DEFICIT_DIR)/by_unit.txt
+
 # Capture mode (scan_mode 1, scan_en 0, clocks from the tester at 10 ns), which the sign-off command
 # does not time: scan_en at every SE pin, and the paths of func and shift again. One corner a session.
 CAPTURE_CORNERS := slow fast
@@ -269,6 +285,8 @@ measure-cases:
 	while read -r fault; do \
 		grep -qF -- "$$fault" $(MEASURE_DIR)/spares_bad.txt || { echo "not reported: $$fault"; exit 1; }; \
 	done < tests/cases/spares/bad_placed.faults
+	! $(PYTHON) scripts/deficit_by_unit.py $(MEASURE_CASES)/deficit_unparsed.tsv > $(MEASURE_DIR)/deficit_bad.txt 2>&1
+	grep -q "deficit by unit: FAIL cannot parse line 3" $(MEASURE_DIR)/deficit_bad.txt
 	@echo "every measurement failed on its bad case, as it should"
 
 # Sign-off: the whole build from its sources, then the sign-off command and our measurements

@@ -59,12 +59,23 @@ release-eco-record: eco-masks eco-wires
 
 # Release steps in order. Each writes its output to $(RELEASE_DIR)/STEP.log and its verdict lines
 # to verdicts.txt. release-checks runs our checks alone, on a build that is already there.
-RELEASE_CHECKS   := measure-built scan-flush four-state check-floorplan-built drain-access capture-timing \
+# The 1066.7 MHz part is the block of record, the base of release 1.2 with the change in metal; the
+# 1200 MHz grade is the full flow from rtl/, and a new base, on which the metal-only trials must close.
+ifeq ($(GRADE),1200)
+RELEASE_BUILD_TARGETS := gds views
+RELEASE_CONFIG        := signoff/tpe_1200.toml
+RELEASE_CHECKS        := measure-built scan-flush four-state check-floorplan-built drain-access capture-timing \
+	release-model-compare release-scan-chains
+else
+RELEASE_BUILD_TARGETS := metal-eco
+RELEASE_CONFIG        := signoff/tpe_eco.toml
+RELEASE_CHECKS        := measure-built scan-flush four-state check-floorplan-built drain-access capture-timing \
 	release-model-compare release-scan-chains release-eco-record
+endif
 RELEASE_NETLIST_STEPS := scan-flush four-state
 RELEASE_VERDICTS := ^(SIGNOFF |slice distance:|SLVT share:|utilisation:|spare check:|clock tree at|scan flush|four-state check|check_floorplan:|scan chains:|drain SRAM access:|capture timing: (slow|fast) PASS|[0-9]+ differences over|eco (base|patch|change|masks|wires):|spare eco:|masks to order:)
 
-.PHONY: release release-ready release-steps release-checks release-build release-signoff release-summary
+.PHONY: release release-part release-ready release-steps release-checks release-build release-signoff release-summary
 
 release-steps: RELEASE_RUN = release-build release-signoff $(RELEASE_CHECKS)
 release-checks: RELEASE_RUN = $(RELEASE_CHECKS)
@@ -89,8 +100,7 @@ release-steps release-checks:
 		exit 1; \
 	done
 
-# The block of record: the released base rebuilt from its commit, with the change in metal
-release-build: metal-eco
+release-build: $(RELEASE_BUILD_TARGETS)
 
 # Nothing may be open in a release, so only a plain PASS will do. The run compares its figures with
 # runs/signoff.csv, which a run of its own (signoff run --record) writes beforehand on the same
@@ -98,23 +108,36 @@ release-build: metal-eco
 # without our make flags, because the faults that it plants run make again.
 release-signoff:
 	unset MAKEFLAGS MFLAGS MAKELEVEL; \
-		$(call run_signoff,signoff/tpe_eco.toml,--release -j $(SIGNOFF_JOBS),$(LOG_DIR)/signoff_release.log)
+		$(call run_signoff,$(RELEASE_CONFIG),--release -j $(SIGNOFF_JOBS),$(LOG_DIR)/signoff_release.log)
 	grep '^SIGNOFF ' $(LOG_DIR)/signoff_release.log | tail -n 1 | grep -q '^SIGNOFF PASS '
 
-# A release starts from a committed tree and an empty build folder
+# A release starts from a committed tree and an empty build folder for each part
+RELEASE_FOLDERS := build/tpe build/tpe_1200
+
 release-ready:
 	@test -z "$$(git status --porcelain)" \
 		|| { echo "release refused: the work tree is not clean"; git status --short | head -n 20; exit 1; }
-	@test -z "$$(ls -A $(BUILD_DIR) 2>/dev/null)" \
-		|| { echo "release refused: $(BUILD_DIR) is not empty, and a release builds from nothing"; exit 1; }
-	mkdir -p $(RELEASE_DIR) $(dir $(RELEASE_SUMMARY))
-	git rev-parse HEAD > $(RELEASE_DIR)/commit
+	@for folder in $(RELEASE_FOLDERS); do \
+		test -z "$$(ls -A $$folder 2>/dev/null)" \
+			|| { echo "release refused: $$folder is not empty, and a release builds from nothing"; exit 1; }; \
+	done
 
 # The peak memory is GNU time's maximum resident set, which is that of the largest single process
 # of the run, not the sum of the processes that run at once.
 RELEASE_TIMER = $(if $(RELEASE_DRY),,/usr/bin/time -v -o $(RELEASE_DIR)/time.txt)
 
+# Both parts, each timed on its own, and the release passes only if both do
 release: release-ready
+	status=0; \
+	for grade in 1066 1200; do \
+		$(MAKE) --no-print-directory release-part GRADE=$$grade || status=1; \
+	done; \
+	cat $(foreach folder,$(RELEASE_FOLDERS),$(folder)/reports/release.txt); \
+	exit $$status
+
+release-part:
+	mkdir -p $(RELEASE_DIR) $(dir $(RELEASE_SUMMARY))
+	git rev-parse HEAD > $(RELEASE_DIR)/commit
 	$(RELEASE_TIMER) $(MAKE) --no-print-directory release-steps || true
 	$(MAKE) --no-print-directory release-summary
 
@@ -129,7 +152,7 @@ release-summary:
 	elif [ $$clean = no ]; then verdict="RELEASE FAIL, the work tree changed during the run"; \
 	elif [ -z "$$wall" ] || [ -z "$$peak" ]; then verdict="RELEASE FAIL, no time report"; fi; \
 	{ \
-		echo "tpe release"; \
+		echo "tpe release, part $(GRADE) ($(LEVEL))"; \
 		echo "commit: $$(cat $(RELEASE_DIR)/commit), work tree clean at the start and" \
 			"$$([ $$clean = yes ] && echo "at the end" || echo "changed by the end")"; \
 		echo "wall time: $${wall:-not measured} (m:ss or h:mm:ss)"; \

@@ -209,6 +209,13 @@ close $out
 # scan_en its buffer tree.
 estimate_parasitics -placement
 buffer_ports
+
+# Port nets kept from the repairs
+# At 833.3 ps a later setup repair tied logic straight to pix_tvalid, past its port buffer, which
+# sign-off fails. The nets between the data ports and their buffers are therefore kept as they are.
+foreach port [get_ports {pix_* prm_* tok_* apb_*}] {
+  set_dont_touch [get_nets -of_objects $port]
+}
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
