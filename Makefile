@@ -13,6 +13,7 @@ ifeq ($(GRADE),1200)
 LEVEL        := tpe_1200
 DESIGN_JSON  := design_1200.json
 PNR_SETTINGS := flow/settings_1200.tcl
+FROZEN_PLAN  := flow/plan_release_1_2.json
 else ifeq ($(GRADE),1066)
 LEVEL        := tpe
 DESIGN_JSON  := design.json

@@ -408,34 +408,6 @@ foreach gate $gates {
 }
 puts "clock gates raised one level: $gates_raised, leaf buffers left without loads removed: $leaves_removed"
 
-# SRAM gates hung one level higher
-# An SRAM needs about 50 ps of hold on its inputs (typical view with its derate), which the
-# registers that write it, clocked with it, give only through hold cells. Where the settings ask
-# for it, each SRAM gate is moved ahead of its leaf buffer as above, so that the SRAM is clocked a
-# buffer's delay before its writers. A gate on a trunk tap stays, since the tap's load is balanced.
-set sram_gates_raised 0
-if {[info exists cts_raised_sram_gates] && $cts_raised_sram_gates} {
-  foreach gate [dict keys $sram_gates] {
-    set leaf [[$gate findITerm CLK] getNet]
-    set buffer [[$leaf getFirstOutput] getInst]
-    if {![string match BUF* [[$buffer getMaster] getName]] || [string match clk_trunk_* [$buffer getName]]} {
-      continue
-    }
-    set parent [[$buffer findITerm A] getNet]
-    if {[$parent isDoNotTouch] || [$leaf isDoNotTouch]} {
-      continue
-    }
-    [$gate findITerm CLK] disconnect
-    [$gate findITerm CLK] connect $parent
-    incr sram_gates_raised
-    if {[llength [$leaf getITerms]] == 1} {
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $leaf
-    }
-  }
-}
-puts "SRAM clock gates raised one level: $sram_gates_raised"
-
 # Port register leaves hung one level higher
 # A register that takes an input port straight sees the port's minimum delay of 0 at the mean
 # clock arrival, so a register clocked at or after the mean needs hold cells. Where the settings
@@ -517,6 +489,23 @@ proc clock_leaves {flop} {
   return [list $leaf $leaf]
 }
 
+# The net ahead of a leaf's buffer. Where the settings ask for it, a chain that leaves a leaf goes
+# next to a sibling leaf under the same buffer, since a link between leaves loses to the derates on
+# the part of the tree that the two do not share (5 to 10 ps at FF), and with the 8 ps of hold that
+# the block keeps over its uncertainty each such link took a hold cell.
+proc net_parent {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return $net
+  }
+  set inst [$driver getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return $net
+  }
+  return [[$inst findITerm A] getNet]
+}
+set scan_sibling_leaves [expr {[info exists cts_scan_sibling_leaves] && $cts_scan_sibling_leaves}]
+
 set chain_file [open $build_dir/scan_chains.tsv]
 set stitched [dict create]
 while {[gets $chain_file line] >= 0} {
@@ -547,10 +536,13 @@ dict for {chain members} $stitched {
   set leaf_of [dict create]
   set by_leaf [dict create]
   set by_upper [dict create]
+  set by_parent [dict create]
+  set parent_of [dict create]
   set previous ""
   foreach flop $flops {
     lassign [clock_leaves $flop] upper leaf
     dict set leaf_of $flop [list $upper $leaf]
+    dict set parent_of $flop [net_parent $upper]
     if {$previous ne "" && [lindex [dict get $leaf_of $previous] 1] ne $leaf} {
       incr cross_before
     }
@@ -558,10 +550,12 @@ dict for {chain members} $stitched {
     if {$flop ne $last && $flop ne [lindex $flops 0]} {
       dict lappend by_leaf $leaf $flop
       dict lappend by_upper $upper $flop
+      dict lappend by_parent [dict get $parent_of $flop] $flop
     }
   }
 
-  # Nearest register first on the same leaf, then below the same gate's driver, then anywhere
+  # Nearest register first on the same leaf, then below the same gate's driver, then on a sibling
+  # leaf where the settings ask for it, then anywhere
   set remaining [lrange $flops 1 end-1]
   set current [lindex $flops 0]
   set order [list $current]
@@ -573,6 +567,10 @@ dict for {chain members} $stitched {
     }
     if {[llength $candidates] == 0 && [dict exists $by_upper $upper]} {
       set candidates [dict get $by_upper $upper]
+    }
+    set parent [dict get $parent_of $current]
+    if {[llength $candidates] == 0 && $scan_sibling_leaves && [dict exists $by_parent $parent]} {
+      set candidates [dict get $by_parent $parent]
     }
     if {[llength $candidates] == 0} {
       set candidates $remaining
@@ -594,6 +592,8 @@ dict for {chain members} $stitched {
     lassign [dict get $leaf_of $current] upper leaf
     dict set by_leaf $leaf [lsearch -all -inline -not -exact [dict get $by_leaf $leaf] $current]
     dict set by_upper $upper [lsearch -all -inline -not -exact [dict get $by_upper $upper] $current]
+    set parent [dict get $parent_of $current]
+    dict set by_parent $parent [lsearch -all -inline -not -exact [dict get $by_parent $parent] $current]
   }
   lappend order $last
 

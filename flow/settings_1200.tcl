@@ -2,12 +2,19 @@
 
 source flow/settings.tcl
 
+# Floorplan
+# The grade drops into the slot of the 1066.7 MHz part, so it takes the outline, SRAM places, regions
+# and pins of the base of release 1.2 instead of sizing them from its own netlist
+set fp_frozen_plan flow/plan_release_1_2.json
+
 # Clock tree
-# Hold is fixed at its cause before any hold cell: the SRAMs are clocked ahead of their writers, and
-# the port capture registers ahead of the mean arrival.
-set cts_raised_sram_gates 1
+# Hold is fixed at its cause before any hold cell: the pixel capture registers are clocked ahead of
+# the mean arrival, and scan links between leaves go to a sibling leaf first.
 set cts_raised_leaf_registers {^u_pixel_in\.write_data_q\\?\[}
-set cts_raised_gate_registers {wgt_active_q|u_param_in\.skid_data_q}
+set cts_scan_sibling_leaves 1
+# Gates are sized to a sharper edge than in the 1066.7 MHz part, whose 65 ps left 50.2 ps between the
+# raised weight gates and the latest gated leaf
+set cts_gate_slew 50.0
 
 # Timing repair
 # The grade's goal is +25 ps of setup at SS, so repair aims a little above it

@@ -8,6 +8,13 @@ patience = 3
 [vars]
 build = "build/tpe_1200"
 
+# The grade drops into the slot of the 1066.7 MHz part: its ports, pins, pin order and outline are those
+# of the block of record, which make signoff and make release build first in build/tpe
+[frozen]
+start = "build/tpe/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "a drop-in for the slot of the 1066.7 MHz part"
+
 [files]
 synth = "$build/1_synth.v"
 def = "$build/final.def"
