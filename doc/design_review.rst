@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed against the requirements alone, by reading and
 arithmetic, before any design work. A second review of the plan followed
-(R2 below). Each finding has a failing case, its severity, the fix or the
+(R2 below), and a third of the plan's 1200 MHz speed grade (SG below), with
+slacks projected from the sign-off output of release 1.3 by taking 104.2 ps off
+each. Each finding has a failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. Bench runs are named by
 their plusargs (see ``tests/README.rst``).
 
@@ -123,3 +125,76 @@ their plusargs (see ``tests/README.rst``).
        cycles at N = 4).
      - ``test=supply_limit`` (each tile's words at their deadline, and a
        24-cycle pause)
+   * - SG-1
+     - The timing plan was sized on one path, when about 400 endpoints fall
+       short. Release 1.3's slacks less 104.2 ps give 134 endpoints below zero
+       and 417 under +30 ps (the normalization 207, the array 172, the drain
+       25, the pixel input 10), and the array's stages from ``prod_q`` to
+       ``sum_q`` are all short, so useful skew has nothing to borrow.
+     - High
+     - The deficit is read by unit at a first placement at 833.3 ps, and each
+       unit gets the measure that it calls for, switched off for the
+       1066.7 MHz part.
+     - The deficit table by unit in the grade's first run record
+       (``runs/r16_grade_1200.rst``)
+   * - SG-2
+     - The last build of this RTL placed 49,812 cells, 188 under 50,000, and
+       hold cells move by about 300 between similar runs, so more spares,
+       repair buffers and hold cells pass the ceiling.
+     - High
+     - The same 529 spares, placed anew. Cells are counted by class after the
+       clock tree, hold is fixed at its cause first (SRAM and port register
+       clocks), and the grade is synthesized into LVT and SLVT.
+     - Placed cells by class in the grade's sign-off and run record
+   * - SG-3
+     - No evidence that a metal-only change closes on the new base: the
+       spare-built path ``round_token_q`` to ``add_clip_q[2]`` of 1.3 reads
+       about -47 ps at 833.3 ps, and spare joins reached 131.5 um.
+     - Medium-high
+     - Before the base is frozen, the trial change of ``tests/eco`` and a
+       drain trial of 1.3's size are made on it at 833.3 ps and must close at
+       +25 ps, with SLVT and higher-drive cells in the spare mix.
+     - ``make eco-trials GRADE=1200`` and its run record
+   * - SG-4
+     - The plan gave the SRAM a minimum period of 780.5 ps, which is the slack
+       of the minimum-period check at 937.5 ps; the view gives 157 ps. The
+       real SRAM paths were hidden.
+     - Medium
+     - The plan gives the line-bank read through the gather and the drain SRAM
+       address setup, as estimates on the typical-only view.
+     - The SRAM rows of the grade's deficit and path tables
+   * - SG-5
+     - The power budget read as logic alone. The macros draw 25.6 of 52.62 mW
+       at 1.3, of which 16 mW is fixed; scaling 1.3 gives about 57.2 mW, so
+       1.2 to 2.0 mW are left, not 5 mW.
+     - Medium
+     - The budget is the 37.7 mW that is not the fixed SRAM share, scaled by
+       1200 / 1066.7, plus the 16 mW (58.4 mW).
+     - The power goal of ``signoff/tpe_1200.toml`` and the power table by
+       group in the run record
+   * - SG-6
+     - ``make metal-eco`` takes the difference between ``rtl/`` and the RTL of
+       1.2, so a pipeline stage in ``rtl/`` would become part of a metal-only
+       change.
+     - Medium
+     - A stage would be switched by a parameter left at its 1.3 value. The
+       grade needs none: it is built from the RTL of 1.3.
+     - ``make signoff``: the block of record's final DEF and netlist equal the
+       digests of 1.3 (``eco/block_1_3.sha256``)
+   * - SG-7
+     - The bench runs at the first clock of the design description, and the
+       power check compares the workload's period with the mode's, so a grade
+       configuration on the 1066.7 MHz description runs at 937.5 ps.
+     - Medium
+     - ``signoff/tpe_1200.toml`` names ``design_1200.json``, whose ``clk``
+       runs at 0.8333 ns.
+     - The bench and power checks of the grade's sign-off
+   * - SG-8
+     - ``pix_tvalid`` to ``address_q`` projects to about +4 ps and
+       ``tok_tready`` to ``out_data_q`` to about +23 ps, and skew cannot help
+       port registers. A period written as 0.83333 ns exceeds the locked
+       0.8333 ns.
+     - Low
+     - The grade's synthesis at 833.3 ps shortens the logic behind those port
+       registers; the SDC writes 833.3 ps.
+     - The port rows of the grade's path table, and the sdc check

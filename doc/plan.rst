@@ -3,7 +3,8 @@ Tubelet embedding engine: specification
 
 The tubelet embedding engine turns a 16-line stripe of two video frames into 14
 embedded tokens of 192 channels, one token for each 2 x 16 x 16 RGB tubelet. It
-is one flat hard macro in ASAP7, clocked at 1066.7 MHz (937.5 ps), with six
+is one flat hard macro in ASAP7, clocked at 1066.7 MHz (937.5 ps), or at
+1200 MHz (833.3 ps) in the speed grade of that name, with six
 line-bank SRAMs at the west end, a 16 x N weight-stationary INT8 array in the
 middle, and two drain SRAMs at the east end. Pixels enter on the west edge and
 tokens leave on the east edge, so data moves west to east along the long axis
@@ -455,6 +456,141 @@ default, for flip-flops and the clock tree too, and SLVT is allowed on up to 32%
 of cells. Long paths are fixed in the RTL until placed timing at SS, with scan
 flip-flops, clock gates, OCV and uncertainty, is within 5% of the period
 (-47 ps).
+
+Speed grade of 1200 MHz
+-----------------------
+
+A second part of the block runs the core at 1200 MHz (833.3 ps), the
+LPDDR5X-9600 data rate over eight, for the faster grade of the NPU fabric. It
+drops into the same slot as the 1066.7 MHz part: it has the same RTL and so the
+same function bit for bit, the same cycle counts and latencies as given in
+this document, the same outline (core 422.55 x 84.51 um), pins, pin order and
+SRAMs, and N = 4. Its limits are the specification's for the grade, and its
+sign-off configuration is ``signoff/tpe_1200.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - 1066.7 MHz part
+     - 1200 MHz grade
+   * - ``clk`` in func
+     - 937.5 ps
+     - 833.3 ps, written ``833.3`` (ps) in the SDC, which is the limit's
+       0.8333 ns
+   * - Crossing and reset bound (longest ``set_max_delay``)
+     - 937.5 ps
+     - 833.3 ps
+   * - ``pclk``, shift mode, uncertainty, OCV, corners
+     - 10 ns, 10 ns, 28 / 8 ps, 5%, SS and FF
+     - the same
+   * - Port budgets
+     - ``pix_`` 375 ps, ``prm_`` 470 ps, ``tok_`` 420 ps, ``apb_`` 4.0 ns
+     - the same, in ps
+   * - Cycles per patch row
+     - at most 66,000
+     - at most 66,000
+   * - Time per patch row at 65,857 cycles
+     - 61.74 us
+     - 54.88 us
+   * - Minimum reset length (4 ``pclk`` cycles)
+     - 43 ``clk`` cycles
+     - 48 ``clk`` cycles
+   * - Power on the sustained workload
+     - at most 53.7 mW
+     - at most 58.4 mW
+   * - Placed cells, the 529 spares included
+     - at most 50,000
+     - at most 50,000
+   * - Setup goal in func at SS, hold goal
+     - +30 ps, +8 ps
+     - +25 ps (3% of the period), +8 ps
+
+One set of constraints serves both parts. ``constraints/tpe_grade.sdc`` sets
+the core period from ``TPE_GRADE`` in the environment of the tool that reads
+the constraints (1066 or 1200, and 1066 when it is not set), and the modes take
+the functional period and the crossing bound from it. ``make GRADE=1200``
+builds the grade in ``build/tpe_1200``.
+
+The reset rule of :doc:`interface` (at least 43 ``clk`` cycles and at least 4
+``pclk`` cycles) is unchanged. At 833.3 ps the four ``pclk`` cycles are 40 ns,
+or 48 ``clk`` cycles, so they set the length.
+
+Power budget
+~~~~~~~~~~~~
+
+The eight SRAMs are counted at a fixed 2.0 mW each, 16 mW in all, whatever the
+clock. The other 37.7 mW of the part's 53.7 mW is energy per cycle, which the
+grade spends 1200 / 1066.7 times as often, so the grade's budget is
+
+    37.7 mW x 1200 / 1066.7 + 16 mW = 42.4 mW + 16 mW = 58.4 mW.
+
+The SRAMs' own Liberty energy is inside the 37.7 mW and scales with it. Scaling
+the 52.6 mW of release 1.3 the same way gives about 57.2 mW, so the grade has
+about 1.2 mW for the cells that the faster clock needs.
+
+Timing budgets at 833.3 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets are the outside's share of a port path and stay in ps, so the
+share inside the block shrinks by the whole 104.2 ps. The inside share is the
+period less the budget and the 28 ps of setup uncertainty, counted from the
+mean clock arrival at the port registers. It holds the input buffer, any logic
+and the capturing register's setup for an input, and the launching register's
+clock-to-output, any logic and the output buffer for an output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 27 27
+
+   * - Port group
+     - Budget
+     - Inside share at 937.5 ps
+     - Inside share at 833.3 ps
+   * - ``pix_`` (and ``scan_in``, ``scan_out`` in func)
+     - 375 ps
+     - 534.5 ps
+     - 430.3 ps
+   * - ``prm_``
+     - 470 ps
+     - 439.5 ps
+     - 335.3 ps
+   * - ``tok_``
+     - 420 ps
+     - 489.5 ps
+     - 385.3 ps
+   * - ``apb_`` (``pclk``, 10 ns)
+     - 4.0 ns
+     - 5,972 ps
+     - 5,972 ps
+
+Register to register, a path has 833.3 ps less 28 ps of uncertainty and the
+5% late derate on its cells and wires. The grade's setup goal of +25 ps keeps
+3% of the period for the chip's flat timing. The SRAMs do not bound the grade:
+the macro's minimum period is 157 ps, and the line-bank read through the gather
+and the drain SRAM address setup keep well over 100 ps at 833.3 ps on the
+macro's typical-only view with its 10% derate (estimates, ``runs/``).
+
+How the grade meets its clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL of release 1.3 synthesized for 937.5 ps and timed at 833.3 ps after
+placement has about a hundred endpoints below zero, most in the array, the
+normalization and the drain, each with all of its stages short. Synthesized for
+833.3 ps, the same RTL meets the clock at placement in every unit, so the grade
+needs no pipeline stage and no RTL change. Synthesis into LVT alone pays for
+the speed in cells (full adders split into XOR and majority gates), which put
+the placed block over 50,000 cells. The grade is therefore synthesized into
+LVT and SLVT at high effort, with the flip-flops in LVT, and repaired to 28 ps
+of setup. Its layout settings are ``flow/settings_1200.tcl``. They take the
+outline, SRAM places, regions and pins of the base of release 1.2
+(``flow/plan_release_1_2.json``) instead of sizing them from the grade's own
+netlist. The leaves of the pixel capture registers sit one level higher in the
+clock tree, so that those registers are clocked ahead of the mean arrival and
+need fewer hold cells, scan chains that leave a leaf go to a sibling leaf first,
+and clock gates are sized to a 50 ps edge. The run record gives the deficit
+table by unit and the figures of each step.
 
 RTL freeze
 ----------
