@@ -115,8 +115,8 @@ FORCE:
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 4
 CI_DIR       := $(BUILD_DIR)/ci
-CI_STEPS     := tools-check ci-lock ci-function ci-drain-access ci-flow-steps ci-early ci-early-1200 \
-	ci-floorplan-cases ci-measure-cases ci-eco-cases ci-eco-masks-cases ci-model ci-ncol
+CI_STEPS     := tools-check ci-lock ci-function ci-function-1200 ci-drain-access ci-flow-steps ci-early \
+	ci-early-1200 ci-floorplan-cases ci-measure-cases ci-eco-cases ci-eco-masks-cases ci-model ci-ncol
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -135,6 +135,11 @@ ci-lock:
 ci-function:
 	$(SIGNOFF) run signoff/tpe.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 		--out $(CI_DIR)/function
+
+# The bench again at the 1200 MHz grade's clock, from its own design description
+ci-function-1200:
+	$(SIGNOFF) run signoff/tpe_1200.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+		--out $(CI_DIR)/function_1200
 
 ci-drain-access: drain-access
 
