@@ -664,3 +664,16 @@ source flow/route_report.tcl
 
 write_db $build_dir/4_1_cts.odb
 write_def $build_dir/4_1_cts.def
+
+# Cell budget
+# Where the settings give one, the flow stops here if a class of cells is over its budget, or if the
+# placed cells and the reserve for the routed stages' hold and repair cells pass the ceiling.
+if {[info exists cell_budget]} {
+  set settings_file [expr {[info exists ::env(PNR_SETTINGS)] ? $::env(PNR_SETTINGS) : "flow/settings.tcl"}]
+  set failed [catch {exec python3 scripts/cell_budget.py --def $build_dir/4_1_cts.def --settings $settings_file \
+    --report $build_dir/reports/4_1_cell_budget.rpt 2>@1} output]
+  puts $output
+  if {$failed} {
+    error "cell budget after the clock tree: $output"
+  }
+}

@@ -24,7 +24,7 @@ ROUTED_PICTURE  := $(BUILD_DIR)/routed.png
 CTS_SCAN_CHAINS := $(BUILD_DIR)/scan_chains_cts.tsv
 
 $(eval $(call layout_stage,4_1_cts,$(call stage_files,4_1_cts) $(CTS_SCAN_CHAINS),flow/cts.tcl,\
-	$(DETAIL_PLACE_DB) $(SCAN_CHAINS) $(ROUTE_TIMING_FILES)))
+	$(DETAIL_PLACE_DB) $(SCAN_CHAINS) $(ROUTE_TIMING_FILES) scripts/cell_budget.py))
 $(eval $(call layout_stage,5_1_route_global,$(call stage_files,5_1_route_global) $(ROUTE_GUIDES),\
 	flow/route_global.tcl,$(CTS_DB) $(ROUTE_TIMING_FILES)))
 $(eval $(call layout_stage,5_2_route_detail,$(call stage_files,5_2_route_detail),flow/route_detail.tcl,\
@@ -285,6 +285,9 @@ measure-cases:
 	while read -r fault; do \
 		grep -qF -- "$$fault" $(MEASURE_DIR)/spares_bad.txt || { echo "not reported: $$fault"; exit 1; }; \
 	done < tests/cases/spares/bad_placed.faults
+	! $(PYTHON) scripts/cell_budget.py --def $(MEASURE_CASES)/kinds.def --settings $(MEASURE_CASES)/budget_tight.tcl \
+		> $(MEASURE_DIR)/cell_budget_bad.txt
+	grep -qx "cell budget: FAIL logic 3 over 1" $(MEASURE_DIR)/cell_budget_bad.txt
 	! $(PYTHON) scripts/deficit_by_unit.py $(MEASURE_CASES)/deficit_unparsed.tsv > $(MEASURE_DIR)/deficit_bad.txt 2>&1
 	grep -q "deficit by unit: FAIL cannot parse line 3" $(MEASURE_DIR)/deficit_bad.txt
 	@echo "every measurement failed on its bad case, as it should"

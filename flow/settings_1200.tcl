@@ -19,3 +19,11 @@ set cts_gate_slew 50.0
 # Timing repair
 # The grade's goal is +25 ps of setup at SS, so repair aims a little above it
 set repair_setup_margin 28.0
+
+# Cell budget
+# Placed cells by class after the clock tree (scripts/cell_budget.py), and what the routed stages
+# still add, mostly hold cells: 1,644 on the trial layout of these settings. The flow stops after the
+# clock tree if a class or the sum with the reserve is over, before hold cells are spent.
+set cell_budget {logic 43500 repair 2600 hold 1200 clock 600 spares 529}
+set cell_budget_reserve 2000
+set cell_budget_total 50000
