@@ -27,3 +27,20 @@ set repair_setup_margin 28.0
 set cell_budget {logic 43500 repair 2600 hold 1200 clock 600 spares 529}
 set cell_budget_reserve 2000
 set cell_budget_total 50000
+
+# Spare cells
+# 529 cells as on the 1066.7 MHz part, with the logic moved from the grid into clusters spread over
+# the drain, the normalization, the crossings and the APB, where late changes land. At 833.3 ps the
+# spare routes set the timing of a metal-only change, so these clusters hold SLVT cells of twice the
+# drive or more, which the ECO patch takes where they are nearest. The grid keeps two flops a
+# cluster for the reach of 30 um.
+set spare_masters {flop SDFHx1_ASAP7_75t_L inv INVx1_ASAP7_75t_L buf BUFx2_ASAP7_75t_L
+  nand2 NAND2x1_ASAP7_75t_L nor2 NOR2x1_ASAP7_75t_L and2 AND2x2_ASAP7_75t_L or2 OR2x2_ASAP7_75t_L
+  aoi21 AOI21x1_ASAP7_75t_L oai21 OAI21x1_ASAP7_75t_L xor2 XOR2x1_ASAP7_75t_L
+  tielo TIELOx1_ASAP7_75t_L tiehi TIEHIx1_ASAP7_75t_L
+  inv_fast INVx2_ASAP7_75t_SL buf_fast BUFx4_ASAP7_75t_SL nand2_fast NAND2x2_ASAP7_75t_SL
+  nor2_fast NOR2x2_ASAP7_75t_SL}
+set spare_cluster {tielo 1 flop 2 inv 1 nand2 1 nor2 1 aoi21 1}
+set spare_module_clusters {u_drain 6 u_norm 2 u_cdc 2 u_apb 1}
+set spare_module_cluster {tielo 1 flop 1 inv 2 inv_fast 1 nand2 2 nand2_fast 1 nor2 2 nor2_fast 1 aoi21 1
+  oai21 1 xor2 1 buf_fast 1}

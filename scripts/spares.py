@@ -182,6 +182,23 @@ def place_cluster(sites, sizes, masters, target, kinds, rows_per_cluster, search
     raise InputError(f"no free place for a cluster within {search_um} um of ({tx:.1f}, {ty:.1f})")
 
 
+def spread(points, count, rounds=20):
+    """count centres of k-means over the points, started from the points at even steps along x."""
+    ordered = sorted(points)
+    centres = [ordered[int((i + 0.5) * len(ordered) / count)] for i in range(count)]
+    for _ in range(rounds):
+        groups = [[] for _ in centres]
+        for point in ordered:
+            nearest = min(range(len(centres)), key=lambda index: math.dist(point, centres[index]))
+            groups[nearest].append(point)
+        moved = [(sum(p[0] for p in group) / len(group), sum(p[1] for p in group) / len(group)) if group else centre
+                 for group, centre in zip(groups, centres)]
+        if moved == centres:
+            break
+        centres = moved
+    return sorted(centres)
+
+
 def plan(args):
     settings, sizes = settings_and_sizes(args.settings)
     layout = read_components(args.defn)
@@ -222,6 +239,17 @@ def plan(args):
         ys_ = sorted(p[1] for p in members)
         centre = (xs[len(xs) // 2], ys_[len(ys_) // 2])
         targets.append((module, centre, control))
+
+    # More clusters spread over the modules where late changes gather, where the settings ask for them
+    if "spare_module_clusters" in settings:
+        spread_kinds = cluster_kinds(settings, "spare_module_cluster")
+        for module, count in cluster_kinds(settings, "spare_module_clusters"):
+            members = [(x, y) for name, (_, _, x, y) in layout["components"].items()
+                       if x is not None and name.startswith(module + ".")]
+            if len(members) < count:
+                raise InputError(f"module {module} has {len(members)} placed cells for {count} clusters")
+            for centre in spread(members, count):
+                targets.append((f"{module} spread", centre, spread_kinds))
 
     lines = [HEADER]
     for number_, (label, target, kinds) in enumerate(targets):
