@@ -10,6 +10,11 @@ comma := ,
 ECO_RELEASE     ?= 464c9ce
 ECO_BASE_SOURCE ?= build/base/src
 ECO_BASE        ?= $(ECO_BASE_SOURCE)/build/tpe
+# What makes the base and the RTL that it was built from. A trial sets them to a finished build of
+# its own and the rtl/ of the work tree.
+ECO_BASE_STEP   ?= eco-base-build
+ECO_BASE_RTL    ?= $(ECO_BASE_SOURCE)/rtl
+ECO_BASE_NAME   ?= $(ECO_RELEASE)
 ECO_RECORD      ?= eco/base.sha256
 ECO_MAP         ?= eco/drain_sat.map
 ECO_NEW_RTL     ?= rtl
@@ -18,13 +23,23 @@ ECO_WORK        := $(ECO_BUILD)/eco
 ECO_EDITS       := $(ECO_WORK)/edits.tsv
 SPARE_ECO_DB    := $(ECO_BUILD)/5_4_spare_eco.odb
 ECO_CHAIN_LIST  := $(ECO_BUILD)/scan_chains_eco.tsv
+# At the 1200 MHz grade's period the spare routes set the timing. Its patch moves and swaps the used
+# spares after the nearest-first layout, which leaves long joins, and puts a spare buffer on each tap
+# of a base net with less than ECO_TAP_SLACK ps of setup slack at SS, since the new wires slowed
+# such a net by up to 140 ps in a trial. The slack comes from the base's own timing.
+ECO_BASE_SLACK := $(ECO_WORK)/base_slack.tsv
+ECO_TAP_SLACK  ?= 150
+ifeq ($(GRADE),1200)
+ECO_PATCH_OPTIONS ?= --swaps --base-slack $(ECO_BASE_SLACK) --tap-slack $(ECO_TAP_SLACK)
+ECO_PATCH_INPUTS  := eco-base-slack
+endif
 
 # The base's digests were recorded from a build at four threads, and a run repeats exactly only at
 # the same count
 ECO_BASE_THREADS := 4
 
-.PHONY: metal-eco eco-base-build eco-base eco-record eco-change eco-synth eco-patch eco-layout spare-eco \
-	eco-finish eco-cases
+.PHONY: metal-eco eco-base-build eco-base eco-record eco-change eco-synth eco-base-slack eco-patch eco-layout \
+	spare-eco eco-finish eco-cases
 
 # Sources of the base from its commit, built by its own makefile without our make flags
 eco-base-build:
@@ -48,22 +63,29 @@ eco-record:
 	$(PYTHON) scripts/eco_base.py record --base $(ECO_BASE) --record $(ECO_RECORD)
 
 # The change as the difference of the RTL, kept with the changed block
-eco-change: eco-base-build
+eco-change: $(ECO_BASE_STEP)
 	mkdir -p $(ECO_WORK)
-	status=0; diff -ru $(ECO_BASE_SOURCE)/rtl $(ECO_NEW_RTL) > $(ECO_WORK)/rtl.diff || status=$$?; \
+	status=0; diff -ru $(ECO_BASE_RTL) $(ECO_NEW_RTL) > $(ECO_WORK)/rtl.diff || status=$$?; \
 		test $$status -le 1 || { echo "eco change: FAIL diff stopped with $$status"; exit 1; }
-	@echo "eco change: $$(grep -c '^diff ' $(ECO_WORK)/rtl.diff) files of the RTL differ from $(ECO_RELEASE)," \
+	@echo "eco change: $$(grep -c '^diff ' $(ECO_WORK)/rtl.diff) files of the RTL differ from $(ECO_BASE_NAME)," \
 		"$$(grep -c '^+[^+]' $(ECO_WORK)/rtl.diff) lines added, $$(grep -c '^-[^-]' $(ECO_WORK)/rtl.diff) removed"
 
 eco-synth: eco-change
 	$(MAKE) --no-print-directory BUILD_DIR=$(ECO_BUILD) RTL_FILES="$(patsubst rtl/%,$(ECO_NEW_RTL)/%,$(RTL_FILES))" synth
 
-eco-patch: eco-synth
+eco-base-slack:
+	mkdir -p $(ECO_WORK)
+	BUILD_DIR=$(ECO_BASE) ECO_CORNER=slow ECO_SLACK=$(ECO_BASE_SLACK) FUNC_SDC=$(FUNC_SDC) \
+		$(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/eco_paths.tcl > $(ECO_WORK)/base_slack.log 2>&1 \
+		|| { grep -E '^(eco paths|Error)' $(ECO_WORK)/base_slack.log; exit 1; }
+	grep '^eco paths' $(ECO_WORK)/base_slack.log
+
+eco-patch: eco-synth $(ECO_PATCH_INPUTS)
 	rm -rf $(ECO_WORK)/patch
 	$(PYTHON) scripts/eco_patch.py --base-synth $(ECO_BASE)/1_synth.v --base-final $(ECO_BASE)/final.v \
 		--new-synth $(ECO_BUILD)/1_synth.v $(addprefix --liberty ,$(EQUIV_LIBS)) \
 		--spares $(ECO_BASE)/spares.tsv --def $(ECO_BASE)/final.def --expect $(ECO_MAP) --out $(ECO_WORK)/patch \
-		| tee $(ECO_WORK)/eco_patch.log
+		$(ECO_PATCH_OPTIONS) | tee $(ECO_WORK)/eco_patch.log
 	cp $(ECO_WORK)/patch/edits.tsv $(ECO_EDITS)
 
 eco-layout: eco-patch
@@ -103,11 +125,13 @@ metal-eco: eco-finish
 	@echo "metal-eco: $(ECO_BUILD) holds the base of $(ECO_RELEASE) with the change of $(ECO_NEW_RTL)"
 
 # Small hand-made cases: a good patch, a spare that the list names and the netlist lacks, a change
-# that needs more flops than the list has, a base with no chain link for a new flop, and a base that
-# differs from its record
-ECO_CASES     := tests/cases/eco
-ECO_CASES_DIR := $(BUILD_DIR)/eco_cases
-ECO_CASE_ARGS := --base-synth $(ECO_CASES)/base/1_synth.v --base-final $(ECO_CASES)/base/final.v \
+# that needs more flops than the list has, a base with no chain link for a new flop, a base that
+# differs from its record, a trial base and a slack list without their inputs, and trial verdicts
+# that pass, miss the hold margin, miss the block's clock and lack a summary line
+ECO_CASES       := tests/cases/eco
+ECO_TRIAL_CASES := $(ECO_CASES)/trials
+ECO_CASES_DIR   := $(BUILD_DIR)/eco_cases
+ECO_CASE_ARGS   := --base-synth $(ECO_CASES)/base/1_synth.v --base-final $(ECO_CASES)/base/final.v \
 	--new-synth $(ECO_CASES)/new_synth.v $(addprefix --liberty ,$(EQUIV_LIBS)) --def $(ECO_CASES)/base/final.def \
 	--expect $(ECO_CASES)/tiny.map
 
@@ -132,6 +156,24 @@ eco-cases:
 	! $(PYTHON) scripts/eco_base.py check --base $(ECO_CASES)/fake_base --record $(ECO_CASES)/released.sha256 \
 		> $(ECO_CASES_DIR)/base_fake.txt
 	grep -q "eco base: FAIL $(ECO_CASES)/fake_base is not the released base" $(ECO_CASES_DIR)/base_fake.txt
+	$(MAKE) --no-print-directory eco-trial-base ECO_BASE=$(ECO_CASES)/base > $(ECO_CASES_DIR)/trial_base.txt 2>&1 \
+		&& exit 1 || true
+	grep -qx "eco trial: FAIL the base $(ECO_CASES)/base has no final.odb" $(ECO_CASES_DIR)/trial_base.txt
+	BUILD_DIR=$(ECO_CASES)/base ECO_CORNER=slow ECO_SLACK=$(ECO_CASES_DIR)/base_slack.tsv FUNC_SDC=$(FUNC_SDC) \
+		$(STA) -no_init -no_splash -exit scripts/eco_paths.tcl > $(ECO_CASES_DIR)/base_slack.txt 2>&1 && exit 1 || true
+	grep -qx "eco paths: FAIL cannot read $(ECO_CASES)/base/final_slow.spef" $(ECO_CASES_DIR)/base_slack.txt
+	$(call eco_trial_verdict,good,$(ECO_TRIAL_CASES)/slow.log,$(ECO_TRIAL_CASES)/fast.log,$(ECO_TRIAL_CASES)/eco_patch.log,$(ECO_TRIAL_CASES)/5_4_spare_eco.rpt) \
+		> $(ECO_CASES_DIR)/trial_good.txt
+	grep -q "^eco trial good: PASS setup +61.2 ps at SS" $(ECO_CASES_DIR)/trial_good.txt
+	$(call eco_trial_verdict,short_hold,$(ECO_TRIAL_CASES)/slow.log,$(ECO_TRIAL_CASES)/fast_short_hold.log,$(ECO_TRIAL_CASES)/eco_patch.log,$(ECO_TRIAL_CASES)/5_4_spare_eco.rpt) \
+		> $(ECO_CASES_DIR)/trial_short_hold.txt
+	grep -q "^eco trial short_hold: FAIL .* +7.9 ps at FF" $(ECO_CASES_DIR)/trial_short_hold.txt
+	$(call eco_trial_verdict,block,$(ECO_TRIAL_CASES)/slow_block.log,$(ECO_TRIAL_CASES)/fast.log,$(ECO_TRIAL_CASES)/eco_patch.log,$(ECO_TRIAL_CASES)/5_4_spare_eco.rpt) \
+		> $(ECO_CASES_DIR)/trial_block.txt
+	grep -q "^eco trial block: FAIL .* block setup -15.0 ps at SS" $(ECO_CASES_DIR)/trial_block.txt
+	$(call eco_trial_verdict,unparsed,$(ECO_TRIAL_CASES)/slow.log,$(ECO_TRIAL_CASES)/fast_unparsed.log,$(ECO_TRIAL_CASES)/eco_patch.log,$(ECO_TRIAL_CASES)/5_4_spare_eco.rpt) \
+		> $(ECO_CASES_DIR)/trial_unparsed.txt
+	grep -qx "eco trial unparsed: FAIL no timing summary at both corners" $(ECO_CASES_DIR)/trial_unparsed.txt
 	@echo "eco cases: PASS"
 
 # Worst setup and hold through the used spares, at each corner in a session of its own
@@ -148,3 +190,79 @@ eco-paths:
 		test $$status -eq 0 || exit 1; \
 		! grep -q '^eco paths: FAIL' $(ECO_WORK)/eco_paths_$$corner.log || exit 1; \
 	done
+
+# Metal-only trials on a finished build of the part, which is their base as it stands: each trial
+# change of tests/eco goes into a copy of rtl/, and the changed block is built in a folder of its
+# own beside the copy by the stages above. A trial passes where every path through its new cells
+# keeps the setup margin in func at SS and the hold margin at SS and FF. One verdict line per trial.
+ECO_TRIAL_BASE  ?= $(BUILD_DIR)
+ECO_TRIAL_DIR   ?= $(ECO_TRIAL_BASE)_trials
+ECO_TRIALS      ?= row_seen drain_under
+ECO_TRIAL_SETUP ?= 25.0
+ECO_TRIAL_HOLD  ?= 8.0
+ECO_TRIAL_FILES := final.odb final.def final.v final_slow.spef 1_synth.v 5_1_route_global.guide spares.tsv \
+	slices.tsv 3_4_place_dp.def views/spares.tsv
+
+.PHONY: eco-trials eco-trial eco-trial-base
+
+eco-trial-base:
+	@for file in $(ECO_TRIAL_FILES); do \
+		test -s $(ECO_BASE)/$$file || { echo "eco trial: FAIL the base $(ECO_BASE) has no $$file"; exit 1; }; \
+	done
+	@! test -e $(ECO_BASE)/5_4_spare_eco.odb \
+		|| { echo "eco trial: FAIL $(ECO_BASE) is a changed block, not a build of the full flow"; exit 1; }
+	@echo "eco trial: base $(ECO_BASE)"
+
+# One trial, ECO_TRIAL, from a fresh copy of rtl/
+ECO_TRIAL_WORK := $(ECO_TRIAL_DIR)/$(ECO_TRIAL)
+ECO_TRIAL_ARGS  = ECO_BASE=$(ECO_TRIAL_BASE) ECO_BASE_STEP=eco-trial-base ECO_BASE_RTL=rtl \
+	ECO_BASE_NAME=$(ECO_TRIAL_BASE) ECO_NEW_RTL=$(ECO_TRIAL_WORK)/rtl ECO_BUILD=$(ECO_TRIAL_WORK)/block \
+	ECO_MAP=tests/eco/$(ECO_TRIAL).map
+
+eco-trial:
+	test -n "$(ECO_TRIAL)" || { echo "eco trial: FAIL ECO_TRIAL names no trial"; exit 1; }
+	rm -rf $(ECO_TRIAL_WORK)
+	mkdir -p $(ECO_TRIAL_WORK)
+	cp -r rtl $(ECO_TRIAL_WORK)/rtl
+	patch -d $(ECO_TRIAL_WORK) -p1 --batch --forward --no-backup-if-mismatch -i $(abspath tests/eco/$(ECO_TRIAL).patch) \
+		| tee $(ECO_TRIAL_WORK)/patch.log
+	! grep -E 'FAILED|fuzz' $(ECO_TRIAL_WORK)/patch.log
+	$(MAKE) --no-print-directory $(ECO_TRIAL_ARGS) eco-finish 2>&1 | tee $(ECO_TRIAL_WORK)/build.log
+	$(MAKE) --no-print-directory $(ECO_TRIAL_ARGS) eco-paths 2>&1 | tee $(ECO_TRIAL_WORK)/paths.log
+
+# Verdict of a trial: $(1) name, $(2) and $(3) its timing logs at SS and FF, $(4) its patch log,
+# $(5) its spare eco report. Besides the margins through the new cells, the block must still meet
+# its clock at SS and hold at both corners, as the taps load base nets. Lines that are missing fail.
+define eco_trial_verdict
+awk -v trial=$(1) -v setup=$(ECO_TRIAL_SETUP) -v hold=$(ECO_TRIAL_HOLD) \
+	-v cells="$$(grep -m 1 '^cells by kind:' $(4))" -v routed="$$(grep -m 1 -o '[0-9]* nets routed again' $(5))" ' \
+	$$1 == "eco" && $$2 == "paths:" && $$3 == "corner" && $$5 == "setup" && $$7 == "hold" { \
+		slack[$$4 " setup"] = $$6; slack[$$4 " hold"] = $$8 } \
+	$$1 == "eco" && $$2 == "paths:" && $$3 == "block" && $$6 == "setup" && $$8 == "hold" { \
+		block[$$5 " setup"] = $$7; block[$$5 " hold"] = $$9 } \
+	END { \
+		if (!("slow setup" in slack) || !("slow hold" in slack) || !("fast hold" in slack) \
+			|| !("slow setup" in block) || !("slow hold" in block) || !("fast hold" in block)) { \
+			print "eco trial " trial ": FAIL no timing summary at both corners"; exit } \
+		if (cells == "" || routed == "") { print "eco trial " trial ": FAIL no patch or spare eco summary"; exit } \
+		pass = slack["slow setup"] >= setup && slack["slow hold"] >= hold && slack["fast hold"] >= hold \
+			&& block["slow setup"] >= 0 && block["slow hold"] >= 0 && block["fast hold"] >= 0; \
+		printf "eco trial %s: %s setup %+.1f ps at SS (at least %+.1f), hold %+.1f ps at SS and %+.1f ps" \
+			" at FF (at least %+.1f) through its new cells; block setup %+.1f ps at SS, hold %+.1f and %+.1f ps;" \
+			" %s, %s\n", trial, pass ? "PASS" : "FAIL", slack["slow setup"], setup, slack["slow hold"], \
+			slack["fast hold"], hold, block["slow setup"], block["slow hold"], block["fast hold"], cells, routed }' \
+	$(2) $(3)
+endef
+
+eco-trials:
+	@rm -f $(ECO_TRIAL_DIR)/verdicts.txt; mkdir -p $(ECO_TRIAL_DIR); \
+	for trial in $(ECO_TRIALS); do \
+		work=$(ECO_TRIAL_DIR)/$$trial/block; \
+		if $(MAKE) --no-print-directory eco-trial ECO_TRIAL=$$trial > $(ECO_TRIAL_DIR)/$$trial.log 2>&1; then \
+			$(call eco_trial_verdict,$$trial,$$work/eco/eco_paths_slow.log,$$work/eco/eco_paths_fast.log,$$work/eco/eco_patch.log,$$work/reports/5_4_spare_eco.rpt); \
+		else \
+			echo "eco trial $$trial: FAIL the trial stopped, see $(ECO_TRIAL_DIR)/$$trial.log"; \
+		fi | tee -a $(ECO_TRIAL_DIR)/verdicts.txt; \
+	done; \
+	echo "eco trials on $(ECO_TRIAL_BASE):"; cat $(ECO_TRIAL_DIR)/verdicts.txt; \
+	test $$(grep -c '^eco trial [^ ]*: PASS ' $(ECO_TRIAL_DIR)/verdicts.txt) -eq $(words $(ECO_TRIALS))

@@ -4,6 +4,7 @@
 import argparse
 import copy
 import itertools
+import math
 import os
 import sys
 import traceback
@@ -23,10 +24,13 @@ CANDIDATE_LIMIT = 8
 # Below this many ones (or zeros) in 4096 patterns a net says too little to be cut at on patterns alone
 QUIET_LIMIT = 16
 
+# The fast kinds are SLVT cells of twice the drive or more, with the pins and function of the kind
+# that their name starts with
 KIND_MASTERS = {
     "flop": "SDFHx1", "inv": "INVx1", "buf": "BUFx2", "nand2": "NAND2x1", "nor2": "NOR2x1",
     "and2": "AND2x2", "or2": "OR2x2", "aoi21": "AOI21x1", "oai21": "OAI21x1", "xor2": "XOR2x1",
     "tielo": "TIELOx1", "tiehi": "TIEHIx1",
+    "inv_fast": "INVx2", "buf_fast": "BUFx4", "nand2_fast": "NAND2x2", "nor2_fast": "NOR2x2",
 }
 TIE_KINDS = ("tielo", "tiehi")
 AND_TABLE = 0b1000
@@ -234,6 +238,26 @@ def spare_kinds(spares, library):
     if "flop" in kinds and kinds["flop"].roles["outputs"][kinds["flop"].output] != -1:
         raise EcoError(f"spare flop {kinds['flop'].cell.name}: output {kinds['flop'].output} is not inverted")
     return kinds
+
+
+def same_cell(first, second):
+    if (first.name == "flop") != (second.name == "flop") or first.inputs != second.inputs \
+            or first.output != second.output:
+        return False
+    if first.name == "flop":
+        return first.roles == second.roles
+    return first.table == second.table
+
+
+def kind_families(kinds):
+    """{kind: family}, the family being the kind of the shortest name whose cell has the same pins and
+    function (nand2 for nand2_fast). The mapping counts a family as one kind, and the layout takes the
+    nearest free spare of any member."""
+    families = {}
+    for name in sorted(kinds, key=len):
+        families[name] = next((family for family in dict.fromkeys(families.values())
+                               if same_cell(kinds[family], kinds[name])), name)
+    return families
 
 
 def kind_variants(kinds):
@@ -880,6 +904,7 @@ class Mapped:
         self.register = register
         self.spare = None
         self.clock_net = None
+        self.tap = False
 
 
 def map_patch(patch, roots, kinds, free, storage):
@@ -954,6 +979,79 @@ def map_patch(patch, roots, kinds, free, storage):
     return cells, used, ports
 
 
+class BaseTiming:
+    """Setup slack and latest arrival of the base nets at SS, from the net list that eco_paths.tcl
+    writes, with the required time at the flops of each clock and the arrival at their outputs, each
+    the median over the base's flops. An arrival that the list leaves unknown counts as 0."""
+
+    def __init__(self, path, base, spare_instances):
+        self.slack = {}
+        self.arrival = {}
+        for number, line, fields in table_rows(path, (3,), "slack"):
+            try:
+                self.slack[fields[0]] = float(fields[1])
+                arrival = float(fields[2])
+            except ValueError:
+                raise EcoError(f"{path}:{number}: cannot parse slack line: {line.strip()}")
+            self.arrival[fields[0]] = arrival if math.isfinite(arrival) else 0.0
+        if not self.slack:
+            raise EcoError(f"{path}: lists no nets")
+        required, launched, memo = {}, {}, {}
+        for instance, (cell, connections) in base.cells.items():
+            if cell.kind != "flop" or instance in spare_instances:
+                continue
+            roles = flop_roles(cell)
+            port = trace_clock(base, connections.get(roles["clock"]), memo)[0]
+            names = {pin: base.net_names[net] for pin, net in connections.items() if net is not None}
+            data = names.get("D")
+            if data in self.slack and math.isfinite(self.slack[data]):
+                required.setdefault(port, []).append(self.arrival[data] + self.slack[data])
+            for pin in roles["outputs"]:
+                if names.get(pin) in self.arrival:
+                    launched.setdefault(port, []).append(self.arrival[names[pin]])
+        self.required = {port: sorted(values)[len(values) // 2] for port, values in required.items()}
+        self.launch = {port: sorted(values)[len(values) // 2] for port, values in launched.items()}
+
+    def net(self, name):
+        if name not in self.slack:
+            raise EcoError(f"base net {name} is not in the slack list")
+        return self.slack[name], self.arrival[name]
+
+
+def tap_buffers(patch, cells, kinds, free, used, base, timing, limit):
+    """Keeps the new wires off the base paths with less setup slack than limit. A base signal that one
+    of its equal nets with more slack carries is taken from that net alone. The others feed the
+    spares through a spare buffer, most critical first while buffers are free, and the buffer sits at
+    the base net. Returns the buffered and the critical taps."""
+    buffer = kinds.get("buf")
+    critical = {}
+    for cell in cells:
+        for signal in cell.pins.values():
+            key, inverted = signal
+            if key[0] != "base":
+                continue
+            node = patch.nodes[key]
+            slack = {net: timing.net(base.net_names[net])[0] for net in node.group}
+            relaxed = [net for net in node.group if slack[net] >= limit]
+            if relaxed:
+                node.group = relaxed
+            elif not inverted:
+                critical[signal] = max(slack.values())
+    room = free.get("buf", 0) - used.get("buf", 0) if buffer else 0
+    chosen = sorted(critical, key=lambda signal: critical[signal])[:max(0, room)]
+    for signal in chosen:
+        output = (("tap", signal[0]), False)
+        for cell in cells:
+            for pin, source in cell.pins.items():
+                if source == signal:
+                    cell.pins[pin] = output
+        tap = Mapped("buf", {buffer.inputs[0]: signal}, buffer.output, output)
+        tap.tap = True
+        cells.append(tap)
+        used["buf"] = used.get("buf", 0) + 1
+    return len(chosen), len(critical)
+
+
 def best_mapping(patch, roots, kinds, free):
     """The mapping with the fewest cells over the storage polarities of the added registers."""
     added = [root.name for root in roots if root.kind == "flop"]
@@ -985,6 +1083,10 @@ class Layout:
         self.edits = []
         self.linked = set()
         self.scan_links = []
+        self.families = {}
+        self.swaps = False
+        self.timing = None
+        self.estimate = None
 
     def instance_location(self, instance):
         entry = self.placement.components.get(instance)
@@ -1017,7 +1119,7 @@ class Layout:
     def nearest_spare(self, kind, points):
         best = None
         for spare in self.spares:
-            if spare.kind != kind or not spare.free or spare.instance in self.taken:
+            if self.families.get(spare.kind, spare.kind) != kind or not spare.free or spare.instance in self.taken:
                 continue
             score = sum(distance(spare.location, point) for point in points) if points else 0
             if best is None or score < best[0]:
@@ -1092,6 +1194,8 @@ def lay_out(patch, roots, cells, ports, layout, leaves):
 
     def points_of(cell):
         points = []
+        if cell.tap:
+            return base_points(next(iter(cell.pins.values())))[:1]
         for signal in cell.pins.values():
             if signal[0][0] == "base":
                 candidates = base_points(signal)
@@ -1133,6 +1237,21 @@ def lay_out(patch, roots, cells, ports, layout, leaves):
                 layout.taken.add(cell.spare.instance)
         if not moved:
             break
+    if layout.swaps:
+        ends = {}
+        for root in roots:
+            if root.kind == "register":
+                ends.setdefault(root.edge, []).append((layout.instance_location(root.instance), root.clock))
+            elif root.kind == "port" and layout.placement.ports.get(root.name) is not None:
+                signal = next(signal for signal, name in ports.items() if name == root.name)
+                ends.setdefault(signal, []).append((layout.placement.ports[root.name], None))
+
+        def base_arrival(signal):
+            if layout.timing is None:
+                return 0.0
+            return max(layout.timing.net(base.net_names[net])[1] for net in patch.nodes[signal[0]].group)
+        refine(cells, layout, producer, ends, base_points, base_arrival)
+
     # Reach of each cell for the record: base signals from the copy of the net nearest to it, as the
     # connection takes them
     for cell in cells:
@@ -1203,6 +1322,144 @@ def lay_out(patch, roots, cells, ports, layout, leaves):
     for cell in cells:
         if cell.kind == "flop":
             link_scan(layout, cell, net_of[cell.output])
+
+
+# Joins weigh their squared length, those that a fast spare drives half, and the base net's wire to a
+# tap buffer four times, since it loads a critical base path. With the base's timing, a join also
+# weighs up to CRITICAL_WEIGHT times more as the estimated slack of the worst path through it falls
+# from SLACK_KNEE to zero: arrivals from the base at the tapped nets and the flops, STAGE_DELAY for
+# each spare and WIRE_DELAY for each um of join, against the flops' required time. The estimate
+# read 20 to 30 ps under the routed block's timing in the drain trial, with and without the weights.
+FAST_WEIGHT = 0.5
+TAP_WEIGHT = 4.0
+CRITICAL_WEIGHT = 8.0
+SLACK_KNEE = 200.0
+STAGE_DELAY = 35.0
+WIRE_DELAY = 1.0
+REFINE_ROUNDS = 8
+
+
+class Join:
+    def __init__(self, driver, load, points=None, arrival=None, clock=None):
+        self.driver = driver
+        self.load = load
+        self.points = points
+        self.arrival = arrival
+        self.clock = clock
+        self.weight = 1.0
+
+    def length(self):
+        if self.points is None:
+            return distance(self.driver.spare.location, self.load.spare.location)
+        end = self.driver if self.load is None else self.load
+        return min(distance(end.spare.location, point) for point in self.points)
+
+
+def critical_weights(cells, joins, timing):
+    """Weights of the joins from the estimated slack through each, at the present spares. Returns the
+    worst estimated slack."""
+    inputs = {cell: [join for join in joins[cell] if join.load is cell] for cell in cells}
+    outputs = {cell: [join for join in joins[cell] if join.driver is cell] for cell in cells}
+    arrivals, required = {}, {}
+
+    def arrival(cell):
+        if cell.kind == "flop":
+            return timing.launch.get(cell.clock, 0.0)
+        if cell not in arrivals:
+            arrivals[cell] = STAGE_DELAY + max(
+                (join.arrival if join.driver is None else arrival(join.driver)) + WIRE_DELAY * join.length()
+                for join in inputs[cell]) if inputs[cell] else 0.0
+        return arrivals[cell]
+
+    def needed(join):
+        # Required time at the load's input pin; ports are left to their own budgets
+        if join.load is None:
+            return timing.required.get(join.clock, math.inf) if join.clock else math.inf
+        if join.load.kind == "flop":
+            return timing.required.get(join.load.clock, math.inf)
+        return output_required(join.load) - STAGE_DELAY
+
+    def output_required(cell):
+        if cell not in required:
+            required[cell] = min((needed(join) - WIRE_DELAY * join.length() for join in outputs[cell]),
+                                 default=math.inf)
+        return required[cell]
+
+    worst = math.inf
+    for cell in cells:
+        for join in inputs[cell] + [join for join in outputs[cell] if join.load is None]:
+            start = join.arrival if join.driver is None else arrival(join.driver)
+            slack = needed(join) - start - WIRE_DELAY * join.length()
+            join.weight = 1.0 + CRITICAL_WEIGHT * min(1.0, max(0.0, (SLACK_KNEE - slack) / SLACK_KNEE))
+            worst = min(worst, slack)
+    return worst
+
+
+def refine(cells, layout, producer, ends, base_points, base_arrival):
+    """Moves and swaps spares under the weighted sum of squared join lengths until none lowers it.
+    The linear moves before it leave long joins between cells whose near spares others took, and at a
+    short clock period those joins set the timing of the change."""
+    joins = {cell: [] for cell in cells}
+    for cell in cells:
+        for signal in cell.pins.values():
+            if signal[0][0] == "base":
+                candidates = base_points(signal)
+                if candidates:
+                    joins[cell].append(Join(None, cell, candidates, arrival=base_arrival(signal)))
+            elif signal in producer:
+                join = Join(producer[signal], cell)
+                joins[cell].append(join)
+                joins[producer[signal]].append(join)
+        for point, clock in ends.get(cell.output, []):
+            joins[cell].append(Join(cell, None, [point], clock=clock))
+
+    def cost(join):
+        weight = join.weight
+        if join.driver is not None and join.driver.spare.kind.endswith("_fast"):
+            weight *= FAST_WEIGHT
+        if join.driver is None and join.load.tap:
+            weight *= TAP_WEIGHT
+        return weight * join.length() ** 2
+
+    def local(group):
+        found = {id(join): join for cell in group for join in joins[cell]}
+        return sum(cost(join) for join in found.values())
+
+    by_family = {}
+    for cell in cells:
+        by_family.setdefault(cell.kind, []).append(cell)
+    for _ in range(REFINE_ROUNDS):
+        if layout.timing is not None:
+            critical_weights(cells, joins, layout.timing)
+        changed = 0
+        for cell in cells:
+            current = cell.spare
+            best = (local([cell]), current)
+            for spare in layout.spares:
+                if layout.families.get(spare.kind, spare.kind) != cell.kind or not spare.free \
+                        or spare.instance in layout.taken:
+                    continue
+                cell.spare = spare
+                after = local([cell])
+                if after < best[0] - 1.0:
+                    best = (after, spare)
+            cell.spare = best[1]
+            if best[1] is not current:
+                layout.taken.discard(current.instance)
+                layout.taken.add(best[1].instance)
+                changed += 1
+        for group in by_family.values():
+            for first, second in itertools.combinations(group, 2):
+                before = local([first, second])
+                first.spare, second.spare = second.spare, first.spare
+                if local([first, second]) < before - 1.0:
+                    changed += 1
+                else:
+                    first.spare, second.spare = second.spare, first.spare
+        if not changed:
+            break
+    if layout.timing is not None:
+        layout.estimate = critical_weights(cells, joins, layout.timing)
 
 
 # Scan links
@@ -1593,10 +1850,15 @@ def run(args, report):
     placement = read_def(args.def_file)
     check_spares(spares, base, placement)
     kinds = spare_kinds(spares, library)
+    families = kind_families(kinds)
+    kinds = {name: kind for name, kind in kinds.items() if families[name] == name}
     free = {}
+    free_spares = {}
     for spare in spares:
         if spare.free:
-            free[spare.kind] = free.get(spare.kind, 0) + 1
+            family = families.get(spare.kind, spare.kind)
+            free[family] = free.get(family, 0) + 1
+            free_spares[spare.kind] = free_spares.get(spare.kind, 0) + 1
     spare_instances = {spare.instance for spare in spares} | {name for name in base.cells if name.startswith("spare_")}
     report.add(f"spares: {len(spares)} listed, {sum(free.values())} free")
 
@@ -1671,9 +1933,17 @@ def run(args, report):
     for kind in sorted(used):
         if used[kind] > free.get(kind, 0):
             raise EcoError(f"needs {used[kind]} {kind} spares, {free.get(kind, 0)} free")
+    timing = BaseTiming(args.base_slack, base, spare_instances) if args.base_slack else None
+    if timing:
+        buffered, critical = tap_buffers(patch, cells, kinds, free, used, base, timing, args.tap_slack)
+        report.add(f"taps on base nets under {args.tap_slack:.0f} ps of setup slack: {critical}, "
+                   f"{buffered} of them through a spare buffer")
 
     # Spares, clocks and edits
     layout = Layout(base, placement, spares)
+    layout.families = families
+    layout.swaps = args.swaps
+    layout.timing = timing
     layout.flop_clock = kinds["flop"].roles["clock"] if "flop" in kinds else None
     layout.scan_links = scan_links(base, spare_instances)
     lay_out(patch, roots, cells, ports, layout, leaves)
@@ -1685,9 +1955,10 @@ def run(args, report):
             out.write("\t".join(edit) + "\n")
     counts = {}
     for cell in cells:
-        counts[cell.kind] = counts.get(cell.kind, 0) + 1
+        counts[cell.spare.kind] = counts.get(cell.spare.kind, 0) + 1
     report.add("cells by kind: " + (", ".join(f"{kind} {counts[kind]}" for kind in sorted(counts)) or "none"))
-    report.add("free left per kind: " + ", ".join(f"{kind} {free[kind] - counts.get(kind, 0)}" for kind in sorted(free)))
+    report.add("free left per kind: " + ", ".join(f"{kind} {free_spares[kind] - counts.get(kind, 0)}"
+                                                  for kind in sorted(free_spares)))
     report.add(f"nets created: {len(layout.nets)}, pins connected: {connects}")
     for cell in cells:
         if cell.kind == "flop":
@@ -1700,7 +1971,7 @@ def run(args, report):
     with open(os.path.join(args.out, "spares_used.tsv"), "w") as out:
         out.write("# spare\tkind\tcluster\tregister\tfarthest joined pin (um, Manhattan)\n")
         for cell in sorted(cells, key=lambda item: item.spare.instance):
-            out.write(f"{cell.spare.instance}\t{cell.kind}\t{cell.spare.cluster}\t{cell.register or '-'}\t"
+            out.write(f"{cell.spare.instance}\t{cell.spare.kind}\t{cell.spare.cluster}\t{cell.register or '-'}\t"
                       f"{cell.reach:.1f}\n")
     clusters = {}
     for cell in cells:
@@ -1710,6 +1981,8 @@ def run(args, report):
                + (", ".join(f"{name} {count}" for name, count in sorted(clusters.items())) or "none"))
     if reaches:
         report.add(f"farthest joined pin: median {reaches[len(reaches) // 2]:.1f} um, largest {reaches[-1]:.1f} um")
+    if layout.estimate is not None:
+        report.add(f"worst setup slack through the spares by the patch's own estimate: {layout.estimate:.0f} ps")
 
     # Register map
     spare_of = {cell.register: cell.spare.instance for cell in cells if cell.kind == "flop"}
@@ -1752,6 +2025,11 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--expect", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--swaps", action="store_true",
+                        help="after the nearest-first layout, move and swap spares to shorten the longest joins")
+    parser.add_argument("--base-slack", help="setup slack of each base net (eco_paths.tcl), for buffered taps")
+    parser.add_argument("--tap-slack", type=float, default=150.0,
+                        help="setup slack in ps under which a tapped base net gets a buffer")
     args = parser.parse_args()
     sys.setrecursionlimit(20000)
     report = Report()

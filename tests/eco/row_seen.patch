@@ -1,14 +1,14 @@
 --- a/rtl/tpe.sv
 +++ b/rtl/tpe.sv
-@@ -155,6 +155,7 @@
+@@ -156,6 +156,7 @@
      logic [31:0]                cfg_eps;
      logic                       cfg_busy;
      logic                       status_valid;
 +    logic                       status_row_seen;
-     logic [3:0]                 status_flags;
+     logic [4:0]                 status_flags;
      logic [15:0]                status_rows;
  
-@@ -350,7 +351,8 @@
+@@ -352,7 +353,8 @@
          .cfg_busy     (cfg_busy),
          .status_valid (status_valid),
          .status_flags (status_flags),
@@ -18,7 +18,7 @@
      );
  
      tpe_cdc u_cdc (
-@@ -364,6 +366,7 @@
+@@ -366,6 +368,7 @@
          .status_valid    (status_valid),
          .status_flags    (status_flags),
          .status_rows     (status_rows),
@@ -31,7 +31,7 @@
 @@ -28,7 +28,8 @@
      input  logic        cfg_busy,
      input  logic        status_valid,
-     input  logic [3:0]  status_flags,
+     input  logic [4:0]  status_flags,
 -    input  logic [15:0] status_rows
 +    input  logic [15:0] status_rows,
 +    input  logic        status_row_seen
@@ -45,19 +45,19 @@
 -            ADDR_CFG_STATUS: read_value = {30'd0, prst_core, cfg_busy};
 +            ADDR_CFG_STATUS: read_value = {29'd0, status_row_seen, prst_core, cfg_busy};
              ADDR_STATUS: begin
-                 read_value = status_valid ? {28'd0, status_flags} : '0;
+                 read_value = status_valid ? {27'd0, status_flags} : '0;
                  read_error = ~status_valid;
 --- a/rtl/tpe_cdc.sv
 +++ b/rtl/tpe_cdc.sv
 @@ -15,6 +15,7 @@
      output logic        status_valid,
-     output logic [3:0]  status_flags,
+     output logic [4:0]  status_flags,
      output logic [15:0] status_rows,
 +    output logic        status_row_seen,
  
      // Core side
      input  logic        clk,
-@@ -165,6 +166,23 @@
+@@ -166,6 +167,23 @@
      assign working_shift = working_shift_q;
      assign working_eps   = working_eps_q;
  

@@ -33,6 +33,18 @@ and prints the message shown as its last line.
      - ``eco base: PASS``
    * - ``eco_base.py check --base fake_base --record released.sha256``
      - ``eco base: FAIL tests/cases/eco/fake_base is not the released base``
+   * - ``make eco-trial-base ECO_BASE=tests/cases/eco/base`` (a base folder without the
+       database of a finished build)
+     - ``eco trial: FAIL the base tests/cases/eco/base has no final.odb``
+   * - ``eco_paths.tcl`` with ``ECO_SLACK`` on ``base/`` (no SPEF)
+     - ``eco paths: FAIL cannot read tests/cases/eco/base/final_slow.spef``
+
+``trials/`` holds the summary lines of a metal-only trial: the timing of both corners
+(``slow.log``, ``fast.log``), the patch log and the spare eco report. ``make eco-cases`` gives
+them to the trial verdict of ``flow/eco.mk``, which must pass on them, fail on
+``fast_short_hold.log`` (hold through the new cells +7.9 ps at FF) and on ``slow_block.log``
+(the block's setup -15.0 ps at SS), and fail with ``FAIL no timing summary at both corners`` on
+``fast_unparsed.log``, which lacks its summary line.
 
 ``released.sha256`` holds the digests of ``base/final.def`` and ``base/final.v``, so it must
 be written again with ``eco_base.py record`` whenever those files change. ``fake_base/`` is
