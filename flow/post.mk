@@ -313,6 +313,7 @@ $(MAKE) scan-flush NETLIST=$(FINAL_NETLIST) || echo scan-flush >> $(SIGNOFF_FAIL
 $(MAKE) four-state NETLIST=$(FINAL_NETLIST) || echo four-state >> $(SIGNOFF_FAILED)
 $(MAKE) drain-access || echo drain-access >> $(SIGNOFF_FAILED)
 $(MAKE) capture-timing || echo capture-timing >> $(SIGNOFF_FAILED)
+$(if $(filter 1200,$(GRADE)),$(MAKE) eco-trials || echo eco-trials >> $(SIGNOFF_FAILED))
 @if test -e $(SIGNOFF_FAILED); then echo "failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 @echo "sign-off command and own checks passed"
 endef

@@ -53,6 +53,14 @@ release-model-compare: model-compare
 
 release-scan-chains: $(SCAN_CHAIN_VIEW) views-cases
 
+# The grade is a base for later metal-only changes: its final DEF and netlist must be the ones whose
+# digests were recorded beside those of 1.2
+GRADE_BASE_RECORD := eco/base_1200.sha256
+
+.PHONY: release-grade-base
+release-grade-base:
+	$(PYTHON) scripts/eco_base.py check --base $(BUILD_DIR) --record $(GRADE_BASE_RECORD)
+
 # The layers and wires that the change touched, against the base
 .PHONY: release-eco-record
 release-eco-record: eco-masks eco-wires
@@ -65,7 +73,7 @@ ifeq ($(GRADE),1200)
 RELEASE_BUILD_TARGETS := gds views
 RELEASE_CONFIG        := signoff/tpe_1200.toml
 RELEASE_CHECKS        := measure-built scan-flush four-state check-floorplan-built drain-access capture-timing \
-	release-model-compare release-scan-chains
+	release-model-compare release-scan-chains release-grade-base eco-trials
 else
 RELEASE_BUILD_TARGETS := metal-eco
 RELEASE_CONFIG        := signoff/tpe_eco.toml
@@ -73,7 +81,7 @@ RELEASE_CHECKS        := measure-built scan-flush four-state check-floorplan-bui
 	release-model-compare release-scan-chains release-eco-record
 endif
 RELEASE_NETLIST_STEPS := scan-flush four-state
-RELEASE_VERDICTS := ^(SIGNOFF |slice distance:|SLVT share:|utilisation:|spare check:|clock tree at|scan flush|four-state check|check_floorplan:|scan chains:|drain SRAM access:|capture timing: (slow|fast) PASS|[0-9]+ differences over|eco (base|patch|change|masks|wires):|spare eco:|masks to order:)
+RELEASE_VERDICTS := ^(SIGNOFF |slice distance:|SLVT share:|utilisation:|spare check:|clock tree at|scan flush|four-state check|check_floorplan:|scan chains:|drain SRAM access:|capture timing: (slow|fast) PASS|[0-9]+ differences over|eco (base|patch|change|masks|wires):|eco trial [^ ]+:|spare eco:|masks to order:)
 
 .PHONY: release release-part release-ready release-steps release-checks release-build release-signoff release-summary
 
