@@ -126,8 +126,9 @@ metal-eco: eco-finish
 
 # Small hand-made cases: a good patch, a spare that the list names and the netlist lacks, a change
 # that needs more flops than the list has, a base with no chain link for a new flop, a base that
-# differs from its record, a trial base and a slack list without their inputs, and trial verdicts
-# that pass, miss the hold margin, miss the block's clock and lack a summary line
+# differs from its record, the grade's patch with a slack list and with one that lacks a tapped
+# net, a trial base and a slack list without their inputs, and trial verdicts that pass, miss the
+# hold margin, miss the block's clock and lack a summary line
 ECO_CASES       := tests/cases/eco
 ECO_TRIAL_CASES := $(ECO_CASES)/trials
 ECO_CASES_DIR   := $(BUILD_DIR)/eco_cases
@@ -156,6 +157,14 @@ eco-cases:
 	! $(PYTHON) scripts/eco_base.py check --base $(ECO_CASES)/fake_base --record $(ECO_CASES)/released.sha256 \
 		> $(ECO_CASES_DIR)/base_fake.txt
 	grep -q "eco base: FAIL $(ECO_CASES)/fake_base is not the released base" $(ECO_CASES_DIR)/base_fake.txt
+	$(PYTHON) scripts/eco_patch.py $(ECO_CASE_ARGS) --spares $(ECO_CASES)/base/spares.tsv --swaps \
+		--base-slack $(ECO_CASES)/base_slack.tsv --out $(ECO_CASES_DIR)/timed > $(ECO_CASES_DIR)/timed.txt
+	grep -qx "taps on base nets under 150 ps of setup slack: 1, 0 of them through a spare buffer" \
+		$(ECO_CASES_DIR)/timed.txt
+	tail -n 1 $(ECO_CASES_DIR)/timed.txt | grep -qx "eco patch: PASS"
+	! $(PYTHON) scripts/eco_patch.py $(ECO_CASE_ARGS) --spares $(ECO_CASES)/base/spares.tsv --swaps \
+		--base-slack $(ECO_CASES)/base_slack_short.tsv --out $(ECO_CASES_DIR)/untimed > $(ECO_CASES_DIR)/untimed.txt
+	grep -qx "eco patch: FAIL base net _02_ is not in the slack list" $(ECO_CASES_DIR)/untimed.txt
 	$(MAKE) --no-print-directory eco-trial-base ECO_BASE=$(ECO_CASES)/base > $(ECO_CASES_DIR)/trial_base.txt 2>&1 \
 		&& exit 1 || true
 	grep -qx "eco trial: FAIL the base $(ECO_CASES)/base has no final.odb" $(ECO_CASES_DIR)/trial_base.txt

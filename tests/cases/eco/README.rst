@@ -33,6 +33,12 @@ and prints the message shown as its last line.
      - ``eco base: PASS``
    * - ``eco_base.py check --base fake_base --record released.sha256``
      - ``eco base: FAIL tests/cases/eco/fake_base is not the released base``
+   * - ``--swaps --base-slack base_slack.tsv`` (the grade's options; ``_02_`` has 95 ps of
+       setup slack, and the list holds no buffer for its tap)
+     - ``eco patch: PASS``, after ``taps on base nets under 150 ps of setup slack: 1, 0 of them
+       through a spare buffer``
+   * - ``--swaps --base-slack base_slack_short.tsv`` (the list without ``_02_``)
+     - ``eco patch: FAIL base net _02_ is not in the slack list``
    * - ``make eco-trial-base ECO_BASE=tests/cases/eco/base`` (a base folder without the
        database of a finished build)
      - ``eco trial: FAIL the base tests/cases/eco/base has no final.odb``
