@@ -415,6 +415,7 @@ puts "clock gates raised one level: $gates_raised, leaf buffers left without loa
 # parent buffer, which clocks them a buffer's delay before the mean and still within the port
 # skew that sign-off allows.
 set leaves_raised 0
+set parents_removed 0
 if {[info exists cts_raised_leaf_registers] && $cts_raised_leaf_registers ne ""} {
   set leaf_buffers [dict create]
   foreach inst [$block getInsts] {
@@ -450,9 +451,16 @@ if {[info exists cts_raised_leaf_registers] && $cts_raised_leaf_registers ne ""}
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $grandparent
     incr leaves_raised
+
+    # A parent buffer that fed only raised leaves goes with its net
+    if {[llength [$parent getITerms]] == 1} {
+      odb::dbInst_destroy $upper
+      odb::dbNet_destroy $parent
+      incr parents_removed
+    }
   }
 }
-puts "port register leaves raised one level: $leaves_raised"
+puts "port register leaves raised one level: $leaves_raised, parent buffers left without loads removed: $parents_removed"
 
 # Wider and further spaced wires on the trunk, which runs up to 100 um between cells
 create_ndr -name clock_trunk -width $cts_ndr_width -spacing $cts_ndr_spacing

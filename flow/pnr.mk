@@ -55,7 +55,7 @@ $(eval $(call layout_stage,3_3_scan_stitch,$(call stage_files,3_3_scan_stitch) $
 	flow/scan_stitch.tcl,$(GLOBAL_PLACE_DB) $(TIMING_FILES)))
 # Spare clusters, planned on the global placement and placed with the detailed placement
 SPARE_LIST := $(BUILD_DIR)/spares.tsv
-SPARE_PREFIX = $(shell sed -n 's/^set spare_prefix //p' $(PNR_SETTINGS))
+SPARE_PREFIX = $(shell sed -n 's/^set spare_prefix //p' $(sort flow/settings.tcl $(PNR_SETTINGS)) | tail -n 1)
 
 $(STAMP_DIR)/spares.stamp: FORCE | $(STITCH_DB)
 	@$(PYTHON) flow/stamp.py $@ --files $(BUILD_DIR)/3_3_scan_stitch.def $(SLICE_SLOTS) scripts/spares.py \
