@@ -1,2 +1,2 @@
-074576fd121b1e104417657a01f4d1d2913cbf4be0257f0c5857c2309e98268f  final.def
-b4eae9c87d381751cec206b76b56066224169396f347b30e54649d48ece11cbf  final.v
+9569f42a51685a3a4fd7d26dac972605440d20ca8d51b26b8fb86f3e7892e04e  final.def
+828f30ccb448ee17ff0e67302e386b00eede3cdb7fc51eeb336c3673e1da8f5d  final.v

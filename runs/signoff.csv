@@ -17,20 +17,20 @@ tpe,timed_endpoints,46529
 tpe,wire_length_um,339608
 tpe_1200,bench_row_cycles,65857
 tpe_1200,bench_row_cycles_limit,65859
-tpe_1200,cell_area_um2,8001.15
+tpe_1200,cell_area_um2,8004.16
 tpe_1200,core_area_um2,35709.7
 tpe_1200,core_aspect,5
 tpe_1200,die_area_um2,36809.6
 tpe_1200,excepted_endpoints,1386
 tpe_1200,exceptions,10
-tpe_1200,hold_slack_ns,0.010581
+tpe_1200,hold_slack_ns,0.010645
 tpe_1200,max_delays_ns,0.8333
 tpe_1200,period_ns,0.8333
-tpe_1200,power_mw,56.6261
-tpe_1200,setup_slack_ns,0.042879
+tpe_1200,power_mw,56.5998
+tpe_1200,setup_slack_ns,0.043417
 tpe_1200,synth_cells,43239
 tpe_1200,timed_endpoints,46498
-tpe_1200,wire_length_um,329331
+tpe_1200,wire_length_um,329339
 tpe_eco,bench_row_cycles,65857
 tpe_eco,bench_row_cycles_limit,65859
 tpe_eco,cell_area_um2,8072.89
