@@ -8,6 +8,66 @@ edge. This page gives what the chip team needs to place, route, time and test
 it. The ports and their protocols are in :doc:`interface`, and the floorplan
 and clocking in :doc:`plan`.
 
+Parts
+-----
+
+The block comes in two parts for the same slot. They share the RTL, the
+outline, the pins and pin order, the SRAMs and the port budgets, so one LEF
+footprint serves both, and the chip picks the part by the clock of its NPU
+fabric. The figures are those of the release run of release 1.4
+(972cd8e, ``runs/r17_release_1_4.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - 1066.7 MHz part
+     - 1200 MHz grade
+   * - ``clk`` period, minimum reset length
+     - 937.5 ps, 43 ``clk`` and 4 ``pclk`` cycles
+     - 833.3 ps, 48 ``clk`` cycles (4 ``pclk`` cycles)
+   * - Block
+     - block of record of release 1.3: the 1.2 base with STATUS[4] in metal
+     - new base, built from the same RTL
+   * - Views
+     - ``build/tpe/`` (``make metal-eco views``)
+     - ``build/tpe_1200/`` (``make GRADE=1200 views``)
+   * - Sign-off configuration
+     - ``signoff/tpe_eco.toml``
+     - ``signoff/tpe_1200.toml``
+   * - Setup in func at SS, hold at SS / FF
+     - +57.0 ps, +30.3 / +12.1 ps
+     - +43.4 ps, +27.1 / +10.6 ps
+   * - Setup in shift at SS
+     - +225.1 ps
+     - +219.2 ps
+   * - ``clk`` insertion at SS (range), spread at SS
+     - 323 ps (300 to 334), 33.7 ps
+     - 328 ps (305 to 342), 36.7 ps
+   * - Port registers from the mean ``clk`` arrival at SS
+     - within 16.4 ps
+     - within 22.6 ps
+   * - Power on the sustained workload, IR drop
+     - 52.6 mW, 0.88%
+     - 56.6 mW, 0.90%
+   * - Placed cells, SLVT share
+     - 49,795, 1.05%
+     - 48,310, 20.76%
+   * - Time per patch row (65,857 cycles)
+     - 61.74 us
+     - 54.88 us
+   * - Spares free for a metal-only change
+     - 415 (digests of the base in ``eco/base.sha256``)
+     - 529 (``eco/base_1200.sha256``)
+
+The sections below give the 1066.7 MHz part's figures where they name a
+release run of release 1.3. The grade's clock tree is built the same way, with
+the leaves of the pixel capture registers one level higher, and its hand-off
+constraints, model comparison and chain file are written by the same rules
+into ``build/tpe_1200/``. The hand-off SDC of each part holds its own period
+and reference arrivals, so a file of one part must not be used for the other.
+
 Views
 -----
 

@@ -221,3 +221,47 @@ SRAMs excluded. Records are in this folder.
      - 0
      - 8,060
      - :doc:`r15_drain_sat_eco`
+   * - r16
+     - 97620c2, 1200 MHz grade, RTL of 1.3 synthesized in LVT, own outline
+     - whole sign-off, failed on port buffer, outline and cells
+     - 51,255
+     - +44.2
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 8,265
+     - :doc:`r16_grade_1200`
+   * - r16 base
+     - c5847bf, grade in LVT and SLVT, outline of 1.2, spares of the grade
+     - whole sign-off with --record, first base, replaced after a clock buffer without loads
+     - 48,247
+     - +42.9
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 8,001
+     - :doc:`r16_grade_1200`
+   * - r17
+     - 972cd8e, 1200 MHz grade
+     - release 1.4, grade, SIGNOFF PASS under --release
+     - 48,310
+     - +43.4
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 8,004
+     - :doc:`r17_release_1_4`
+   * - r17
+     - 972cd8e, 1066.7 MHz part (block of record of 1.3)
+     - release 1.4, block of record, SIGNOFF PASS under --release
+     - 49,795
+     - +57.0
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 8,073
+     - :doc:`r17_release_1_4`

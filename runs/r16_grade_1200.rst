@@ -1,5 +1,5 @@
 r16: the 1200 MHz grade, from the RTL of release 1.3 to a closed layout
-======================================================================
+=======================================================================
 
 The grade runs ``clk`` at 833.3 ps in the outline, pins and SRAMs of the
 1066.7 MHz part ("Tubelet embedding engine: specification", section "Speed
