@@ -10,14 +10,47 @@ the RTL of 1.3 with ``GRADE=1200``, a new base for metal-only changes
 project, with empty build folders, at the make file's four layout threads.
 Grade figures below come from the sign-off record run of the same build in
 the project (``signoff run signoff/tpe_1200.toml --record``), whose layout the
-release rebuilt with the same digests; the release run's own lines are quoted
-where they differ in kind.
+release rebuilt with the same digests.
 
 Release run
 -----------
 
-The release run of 972cd8e was still running when this record was first
-written; its verdict lines are added here when it ends.
+Both parts passed, in 1 h 19 min 47 s wall time and at most 9,624 MB in one
+process. From ``build/tpe/reports/release.txt`` and
+``build/tpe_1200/reports/release.txt`` of the run::
+
+    tpe release, part 1066 (tpe)
+    commit: 972cd8efbc7be58972abc1fe7d94d8bb0d28579e, work tree clean at the start and at the end
+    wall time: 39:19.18 (m:ss or h:mm:ss)
+    peak memory: 9623 MB
+      release-build: passed in 628 s
+      release-signoff: passed in 1476 s
+          SIGNOFF PASS tpe_eco: 31 passed; not applicable: antenna, rebuilt, levels
+      measure-built, scan-flush, four-state, check-floorplan-built, drain-access,
+      capture-timing, release-model-compare, release-scan-chains, release-eco-record: passed
+    RELEASE PASS
+
+    tpe release, part 1200 (tpe_1200)
+    commit: 972cd8efbc7be58972abc1fe7d94d8bb0d28579e, work tree clean at the start and at the end
+    wall time: 40:24.96 (m:ss or h:mm:ss)
+    peak memory: 9399 MB
+      release-build: passed in 364 s
+      release-signoff: passed in 1189 s
+          SIGNOFF PASS tpe_1200: 31 passed; not applicable: antenna, rebuilt, levels
+      measure-built, scan-flush, four-state, check-floorplan-built, drain-access,
+      capture-timing, release-model-compare, release-scan-chains: passed
+      release-grade-base: passed in 0 s (eco base: PASS)
+      eco-trials: passed in 772 s
+    RELEASE PASS
+
+The grade's sign-off figures in the release equal those of the record run::
+
+    setup_slack_ns=0.043417 hold_slack_ns=0.010645 power_mw=56.6 cell_area_um2=8004.2
+    synth_cells=43239 timed_endpoints=46498 excepted_endpoints=1386 max_delays_ns=0.8333
+
+The 1066.7 MHz part's equal release 1.3's (setup_slack_ns=0.056958,
+hold_slack_ns=0.012138, power_mw=52.622), and ``make metal-eco`` held its base
+to ``eco/base.sha256``.
 
 The clock fix
 -------------
