@@ -54,6 +54,7 @@ include flow/pnr.mk
 include flow/post.mk
 include tests/checks.mk
 include tests/cdc_status/cdc_status.mk
+include tests/formal/formal.mk
 include flow/release.mk
 include flow/eco.mk
 include flow/eco_masks.mk
@@ -116,7 +117,8 @@ SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 4
 CI_DIR       := $(BUILD_DIR)/ci
 CI_STEPS     := tools-check ci-lock ci-function ci-function-1200 ci-drain-access ci-flow-steps ci-early \
-	ci-early-1200 ci-floorplan-cases ci-measure-cases ci-eco-cases ci-eco-masks-cases ci-model ci-ncol
+	ci-early-1200 ci-floorplan-cases ci-measure-cases ci-eco-cases ci-eco-masks-cases ci-model ci-ncol \
+	ci-formal ci-formal-cases
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -169,3 +171,7 @@ ci-model:
 
 ci-ncol:
 	bash tests/run_ncol.sh
+
+ci-formal: formal
+
+ci-formal-cases: formal-cases
