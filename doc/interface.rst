@@ -317,6 +317,15 @@ in reset, and until their first transfer after it, a read of either returns 0
 with ``apb_pslverr`` set. Otherwise a read returns the core's value as it was at
 most 200 ns earlier.
 
+The APB side learns of a core reset through a synchronizer, so the first reads
+after ``rst_n`` falls may still be answered from before it. A STATUS or ROWS
+read whose setup phase is sampled at one of the first three rising ``pclk``
+edges after ``rst_n`` falls returns either the value from before the reset with
+``apb_pslverr`` clear, or 0 with ``apb_pslverr`` set. Any other response there
+is a fault, and 0 with ``apb_pslverr`` clear in particular. From the fourth
+edge on, the rule above holds. Releases 1.0 to 1.4 break this rule (see the
+integration notes, section "Status reads at the start of a core reset").
+
 DRAIN_SAT is set when the drain writes a value of a live column that the INT16
 saturation of the shift and round, or that of the positional add, clipped to
 0x7FFF or 0x8000, so that the written value differs from the exact one (the

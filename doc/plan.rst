@@ -592,6 +592,76 @@ need fewer hold cells, scan chains that leave a leaf go to a sibling leaf first,
 and clock gates are sized to a 50 ps edge. The run record gives the deficit
 table by unit and the figures of each step.
 
+Status crossing erratum
+-----------------------
+
+Releases 1.0 to 1.4 of both parts carry one functional defect in the status
+crossing. When ``rst_n`` falls while a status transfer is in flight, the core's
+reset clears ``status_acknowledge_q`` while the APB request is still seen, so
+``status_send`` rises again inside the reset and ``status_hold_flags_q`` and
+``status_hold_rows_q`` load the reset values of the flags and the row counter.
+The acknowledge that is already in the APB side's synchronizer then makes that
+side take those zeros as a valid snapshot, one or two ``pclk`` edges before
+its own copy of the core reset clears ``status_valid``. A STATUS or ROWS read
+sampled at the second or third ``pclk`` edge after the fall returns 0 with
+``apb_pslverr`` clear, which :doc:`interface` (section "APB registers") does
+not allow. Software would read a sticky STATUS bit as cleared and ROWS as
+restarted. The window is ``rst_n`` falling in clk cycles 10 to 27 of the
+64-cycle status period at 937.5 ps, and 11 to 31 of 73 at 833.3 ps, counted
+from the ``pclk`` edge that raises the request. The core reset sweep
+(``make cdc-status``) fails 2,553 of its 13,152 cases on that RTL.
+
+The fix is that the snapshot loads only outside the core's reset: every held
+bit loads on ``status_send`` and not ``core_clear``. The old snapshot then
+stays in the hold registers until the reset ends, the APB side may still take
+it in its three edges of grace, which the interface allows, and the first
+transfer after the reset carries fresh values. ``core_clear`` is a register
+output of the core's reset synchronizers ORed with the synchronized APB reset,
+so the new enable is an ordinary ``clk`` path of a few gates. With
+``scan_mode`` = 1 the synchronizers are bypassed, and the test rule that
+``rst_n`` changes with the clocks stopped covers it. The parameter input's
+six-bit pass count stays as it is: only its bit 0 is read, but at an odd pass
+count (39 passes at N = 5) that bit is not a toggle.
+
+Release 1.5 makes the fix in metal and vias alone on each part's tape-out
+database, since a part in production takes such a change without new base
+masks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - 1066.7 MHz part
+     - 1200 MHz grade
+   * - Base
+     - block of record of 1.3 (the 1.2 base with the change of 1.3),
+       rebuilt and held to ``eco/block_1_3.sha256``
+     - grade base of 1.4, rebuilt and held to ``eco/base_1200.sha256``
+   * - Change
+     - ``rtl/`` of 1.5 against ``rtl/`` of 1.3
+     - the same
+   * - Sign-off configuration
+     - ``tpe_eco``, frozen against the block of record of 1.3
+     - ``tpe_1200_eco``, frozen against the grade base of 1.4
+   * - Setup in func at SS, hold at SS and FF
+     - at least +30 ps at 937.5 ps, at least +8 ps
+     - at least +25 ps at 833.3 ps, at least +8 ps
+   * - Power on the sustained workload
+     - at most 53.7 mW
+     - at most 58.4 mW
+
+In both bases, synthesis gave the 21 held bits three clock gates on one enable
+net. The new enable reads ``core_clear``, which comes from the reset pins through
+the scan bypass, and synthesis leaves such an enable ungated, so a synthesis of
+the new RTL loads those bits through multiplexers instead. The change in metal
+keeps the base's three gates and moves their enable pins to a new net, the old
+enable ANDed with the inverse of ``core_clear``, so one patch of two spare cells
+serves all 21 bits and no D pin moves. On the block of record, STATUS[4]'s hold
+flip-flop and its load logic were built from spares by the change of 1.3, with
+a select that reads the old enable net. That select moves to the new net as
+well. The change adds no flip-flop.
+
 RTL freeze
 ----------
 
