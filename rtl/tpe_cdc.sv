@@ -192,8 +192,10 @@ module tpe_cdc (
         end
     end
 
+    // A request seen while the core is in reset must not load the reset state, since the APB side
+    // may still take this snapshot through the acknowledge already in its synchronizer
     always_ff @(posedge clk) begin
-        if (status_send) begin
+        if (status_send & ~core_clear) begin
             status_hold_flags_q <= flags_q;
             status_hold_rows_q  <= rows_q;
         end
