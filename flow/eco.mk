@@ -1,22 +1,42 @@
-# Block of record: the released base with the change of rtl/ since its release, made in metal and vias
+# Block of record: a released base with the change of rtl/ since its release, made in metal and vias
 # alone. The base is rebuilt from its own commit in a folder of its own and held to the digests
 # recorded at its release. The change is what differs between the base's RTL and rtl/: the new RTL is
 # synthesised, the logic that differs is mapped onto the base's spare cells, and only the touched nets
 # are routed again. The changed block is written to $(BUILD_DIR), where the sign-off and our checks
 # find it.
+#
+# Release 1.5 changes the tape-out database of each part. The 1066.7 MHz part's base is the block of
+# record of 1.3 (the base of 1.2 with the change of 1.3), which make metal-eco at 972cd8e builds; the
+# spares that the change of 1.3 used are base logic there, and its flops keep their registers' names
+# through its register map. The grade's base is the grade of 1.4, the full flow at 972cd8e.
 
 comma := ,
 
-ECO_RELEASE     ?= 464c9ce
+ECO_RELEASE     ?= 972cd8e
+ifeq ($(GRADE),1200)
+ECO_BASE_SOURCE ?= build/base_1200/src
+ECO_BASE        ?= $(ECO_BASE_SOURCE)/build/tpe_1200
+ECO_BASE_TARGETS ?= GRADE=1200 gds views
+ECO_RECORD      ?= eco/base_1200.sha256
+ECO_SIGNOFF     ?= signoff/tpe_1200_eco.toml
+ECO_CROSSING    ?=
+else
 ECO_BASE_SOURCE ?= build/base/src
 ECO_BASE        ?= $(ECO_BASE_SOURCE)/build/tpe
+ECO_BASE_TARGETS ?= metal-eco
+ECO_RECORD      ?= eco/block_1_3.sha256
+ECO_PRIOR_MAP   ?= $(ECO_BASE)/eco/patch/register_map.tsv
+ECO_SIGNOFF     ?= signoff/tpe_eco.toml
+# The sign-off's crossing entries name spare flops, which the change of 1.3 picked: each register that
+# a crossing starts from must be named there by its spare
+ECO_CROSSING    ?= u_cdc.status_hold_flags_q[4]
+endif
 # What makes the base and the RTL that it was built from. A trial sets them to a finished build of
 # its own and the rtl/ of the work tree.
 ECO_BASE_STEP   ?= eco-base-build
 ECO_BASE_RTL    ?= $(ECO_BASE_SOURCE)/rtl
 ECO_BASE_NAME   ?= $(ECO_RELEASE)
-ECO_RECORD      ?= eco/base.sha256
-ECO_MAP         ?= eco/drain_sat.map
+ECO_MAP         ?= eco/status_clear.map
 ECO_NEW_RTL     ?= rtl
 ECO_BUILD       ?= $(BUILD_DIR)
 ECO_WORK        := $(ECO_BUILD)/eco
@@ -33,6 +53,7 @@ ifeq ($(GRADE),1200)
 ECO_PATCH_OPTIONS ?= --swaps --base-slack $(ECO_BASE_SLACK) --tap-slack $(ECO_TAP_SLACK)
 ECO_PATCH_INPUTS  := eco-base-slack
 endif
+ECO_PATCH_OPTIONS += $(if $(ECO_PRIOR_MAP),--prior-map $(ECO_PRIOR_MAP))
 
 # The base's digests were recorded from a build at four threads, and a run repeats exactly only at
 # the same count
@@ -51,7 +72,7 @@ eco-base-build:
 		echo "eco base: sources of $$commit in $(ECO_BASE_SOURCE)"; \
 	fi
 	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES $(MAKE) --no-print-directory -C $(ECO_BASE_SOURCE) \
-		gds views THREADS=$(ECO_BASE_THREADS) > $(ECO_BASE_SOURCE)/../build.log 2>&1 \
+		$(ECO_BASE_TARGETS) THREADS=$(ECO_BASE_THREADS) > $(ECO_BASE_SOURCE)/../build.log 2>&1 \
 		|| { tail -n 30 $(ECO_BASE_SOURCE)/../build.log; exit 1; }
 	$(MAKE) --no-print-directory eco-base
 
@@ -109,11 +130,6 @@ eco-finish: eco-layout
 	$(PYTHON) scripts/scan_chains.py --def $(ECO_BUILD)/final.def --settings $(PNR_SETTINGS) \
 		--out $(ECO_WORK)/scan_chains.tsv --list $(ECO_CHAIN_LIST)
 
-# The sign-off's crossing entries name spare flops, which the change picks: each register of the
-# change that a crossing starts from must be named there by its spare
-ECO_CROSSING ?= u_cdc.status_hold_flags_q[4]
-ECO_SIGNOFF  ?= signoff/tpe_eco.toml
-
 metal-eco: eco-finish
 	@for register in $(ECO_CROSSING); do \
 		spare=$$(awk -F'\t' -v name="$$register" '$$1 == name { print $$4 }' $(ECO_WORK)/patch/register_map.tsv); \
@@ -125,7 +141,8 @@ metal-eco: eco-finish
 	@echo "metal-eco: $(ECO_BUILD) holds the base of $(ECO_RELEASE) with the change of $(ECO_NEW_RTL)"
 
 # Small hand-made cases: a good patch, a spare that the list names and the netlist lacks, a change
-# that needs more flops than the list has, a base with no chain link for a new flop, a base that
+# that needs more flops than the list has, a base with no chain link for a new flop, an earlier
+# change whose flop is a free spare or has no storage in its report, a base that
 # differs from its record, the grade's patch with a slack list and with one that lacks a tapped
 # net, a trial base and a slack list without their inputs, and trial verdicts that pass, miss the
 # hold margin, miss the block's clock and lack a summary line
@@ -152,6 +169,15 @@ eco-cases:
 		--spares $(ECO_CASES)/base/spares.tsv --out $(ECO_CASES_DIR)/unchained > $(ECO_CASES_DIR)/unchained.txt
 	grep -qx "eco patch: FAIL no chain link between two flops of one leaf clock net of clk for r1_q" \
 		$(ECO_CASES_DIR)/unchained.txt
+	! $(PYTHON) scripts/eco_patch.py $(ECO_CASE_ARGS) --spares $(ECO_CASES)/base/spares.tsv \
+		--prior-map $(ECO_CASES)/prior_free/register_map.tsv --out $(ECO_CASES_DIR)/prior_free > $(ECO_CASES_DIR)/prior_free.txt
+	grep -qx "eco patch: FAIL spare_c00_flop_0 of the earlier change is not a used spare flop of the base" \
+		$(ECO_CASES_DIR)/prior_free.txt
+	! $(PYTHON) scripts/eco_patch.py $(ECO_CASE_ARGS) --spares $(ECO_CASES)/base/spares.tsv \
+		--prior-map $(ECO_CASES)/prior_unstored/register_map.tsv --out $(ECO_CASES_DIR)/prior_unstored \
+		> $(ECO_CASES_DIR)/prior_unstored.txt
+	grep -qx "eco patch: FAIL $(ECO_CASES)/prior_unstored/report.txt gives no storage for spare_c00_flop_0" \
+		$(ECO_CASES_DIR)/prior_unstored.txt
 	$(PYTHON) scripts/eco_base.py check --base $(ECO_CASES)/base --record $(ECO_CASES)/released.sha256 \
 		> $(ECO_CASES_DIR)/base_good.txt
 	! $(PYTHON) scripts/eco_base.py check --base $(ECO_CASES)/fake_base --record $(ECO_CASES)/released.sha256 \

@@ -893,6 +893,9 @@ class Root:
         self.edge = edge
         self.clock = clock
         self.instance = instance
+        # Registers whose load enable this root carries, where it drives a clock gate's enable or the
+        # select of an earlier change's hold logic rather than a D pin
+        self.registers = None
 
 
 class Mapped:
@@ -1133,7 +1136,7 @@ class Layout:
         number = len(self.nets)
         while True:
             name = f"eco_{stem}_{number}"
-            if name not in self.placement.net_names and name not in self.base.net_index:
+            if name not in self.placement.net_names and name not in self.base.net_index and name not in self.nets:
                 break
             number += 1
         self.nets.append(name)
@@ -1625,11 +1628,194 @@ def enable_edge(cutter, simulation, register):
     return edge
 
 
-def register_roots(cutter, changed, added, base, leaves, new_simulations, base_simulations):
+ENABLE_SEARCH_LIMIT = 64
+
+
+def load_enable(new_simulations, base_simulations, name):
+    """(net, inverted) of the new netlist that loads register name where the register has no clock
+    gate there but one in the base: a net E in its D cone with next state = E ? base data : state at
+    every seed. None where no net of the cone's first ENABLE_SEARCH_LIMIT does."""
+    simulation = new_simulations[0]
+    key = register_keys_cached(simulation)[name]
+    by_output = simulation.by_output()
+    candidates = []
+    queue = [key["d"]]
+    seen = set()
+    while queue and len(candidates) < ENABLE_SEARCH_LIMIT:
+        net = queue.pop(0)
+        if net in seen:
+            continue
+        seen.add(net)
+        candidates.append(net)
+        item = by_output.get(net)
+        if item is not None:
+            queue.extend(item[2])
+    for net in candidates:
+        for inverted in (False, True):
+            fits = True
+            for new_simulation, base_simulation in zip(new_simulations, base_simulations):
+                mask = new_simulation.mask
+                enable = new_simulation.values[net] ^ (mask if inverted else 0)
+                register = base_simulation.registers[name]
+                data = base_simulation.values[register["d"]] ^ (mask if register["inverted"] else 0)
+                state = new_simulation.patterns.value(name)
+                if (enable & data) | (~enable & mask & state) != register_keys_cached(new_simulation)[name]["next"]:
+                    fits = False
+                    break
+            if fits:
+                return net, inverted
+    return None
+
+
+def gate_roots(cutter, changed, base, new_simulations, base_simulations):
+    """Roots on the enable pins of base clock gates. Where every register behind one gate of the base
+    changes only in its enable, and alike, the new enable goes on that gate, so that one patch serves
+    them all and no D pin moves. The new enable is the enable of the register's gate in the new
+    netlist, or, where synthesis left it ungated (an enable that reads a reset is not gated), the
+    net that selects its load in its D cone."""
+    new = cutter.new
+    new_keys = [register_keys_cached(simulation) for simulation in new_simulations]
+    base_keys = [register_keys_cached(simulation) for simulation in base_simulations]
+    by_gate = {}
+    for point in changed:
+        if point[0] != "register":
+            continue
+        name = point[1]
+        new_key, base_key = new_keys[0][name], base_keys[0][name]
+        if len(base_key["gates"]) != 1 or new_key["enable"] == base_key["enable"]:
+            continue
+        if len(new_key["gates"]) == 1:
+            same_data = all(new_simulations[seed].values[new_keys[seed][name]["d"]]
+                            == base_simulations[seed].values[base_keys[seed][name]["d"]] for seed in range(len(SEEDS)))
+            if not same_data:
+                continue
+            cell, connections = new.cells[new_key["gates"][0]]
+            enable = (connections[cell.gate_roles["enable"]], False)
+        elif not new_key["gates"]:
+            enable = load_enable(new_simulations, base_simulations, name)
+            if enable is None:
+                continue
+        else:
+            continue
+        by_gate.setdefault(base_key["gates"][0], []).append((name, enable))
+    roots = []
+    for gate, entries in sorted(by_gate.items()):
+        names = sorted(name for name, _ in entries)
+        behind = sorted(name for name, key in base_keys[0].items() if gate in key["gates"])
+        if behind != names:
+            continue
+        signatures = {tuple(simulation.values[net] ^ (simulation.mask if inverted else 0)
+                            for simulation in new_simulations) for _, (net, inverted) in entries}
+        if len(signatures) != 1:
+            continue
+        gate_cell, gate_connections = base.cells[gate]
+        net, inverted = entries[0][1]
+        edge = cutter.resolve(net)
+        root = Root("register", gate, (edge[0], edge[1] ^ inverted), base_keys[0][names[0]]["port"], gate)
+        root.data_pin = gate_cell.gate_roles["enable"]
+        root.base_data = gate_connections[gate_cell.gate_roles["enable"]]
+        root.new_enable = list(next(iter(signatures)))
+        root.registers = names
+        roots.append(root)
+    return roots
+
+
+def select_roots(base, changed, prior_spares, gates, new_simulations, base_simulations):
+    """Roots on the hold logic of registers that an earlier change built from spares. Where such a
+    register's next state now follows the enable of a gate root, and its spare logic reads that
+    gate's old enable, the pins that read it move to the new enable. The register keeps its D net."""
+    new_keys = [register_keys_cached(simulation) for simulation in new_simulations]
+    base_keys = [register_keys_cached(simulation) for simulation in base_simulations]
+    roots = []
+    for point in changed:
+        if point[0] != "register":
+            continue
+        name = point[1]
+        base_key = base_keys[0][name]
+        if base_key["instance"] not in prior_spares or base_key["gates"]:
+            continue
+        for gate in gates:
+            pins = moved_pins(gate, name, [keys[name]["next"] for keys in new_keys], prior_spares, base,
+                              base_simulations)
+            if not pins:
+                continue
+            for instance, pin, inverted in pins:
+                root = Root("register", f"{instance}/{pin}", (gate.edge[0], gate.edge[1] ^ inverted),
+                            base_key["port"], instance)
+                root.data_pin = pin
+                root.registers = [name]
+                roots.append(root)
+            break
+    return roots
+
+
+def spare_cone(simulation, net, spares):
+    """Items of the spare cells (and aliases) behind net, in evaluation order, and the nets at which
+    they meet the rest of the design."""
+    by_output = simulation.by_output()
+    seen = set()
+    items = []
+    leaves = set()
+    stack = [net]
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        item = by_output.get(net)
+        if item is None or (item[0] is not None and item[0] not in spares):
+            leaves.add(net)
+            continue
+        items.append(item)
+        stack.extend(item[2])
+    items.sort(key=lambda item: simulation.position[item[3]])
+    return items, leaves
+
+
+def moved_pins(gate, name, new_next, prior_spares, base, base_simulations):
+    """[(instance, pin, inverted)] of the spare cells in the D cone of register name that read the
+    gate root's old enable (or its complement), where the new enable in their place gives the new
+    next state new_next at every seed; None where it does not."""
+    pins = []
+    for seed, simulation in enumerate(base_simulations):
+        mask = simulation.mask
+        data_net = simulation.registers[name]["d"]
+        stored = mask if simulation.registers[name]["inverted"] else 0
+        old = simulation.values[gate.base_data]
+        enable = gate.new_enable[seed]
+        items, leaves = spare_cone(simulation, data_net, prior_spares)
+        replaced = {}
+        for leaf in leaves:
+            if simulation.values[leaf] == old:
+                replaced[leaf] = False
+            elif simulation.values[leaf] == mask ^ old:
+                replaced[leaf] = True
+        if not replaced:
+            return None
+        values = {net: enable ^ (mask if inverted else 0) for net, inverted in replaced.items()}
+        for instance, function, inputs, output in items:
+            if not any(net in values for net in inputs):
+                continue
+            if instance is None:
+                values[output] = values[inputs[0]]
+                replaced[output] = replaced[inputs[0]]
+                continue
+            arguments = [values.get(net, simulation.values[net]) for net in inputs]
+            values[output] = function(mask, *arguments)
+            if seed == 0:
+                _, connections = base.cells[instance]
+                pins += [(instance, pin, replaced[net]) for pin, net in sorted(connections.items())
+                         if net in replaced and (instance, pin, replaced[net]) not in pins]
+        if values.get(data_net, simulation.values[data_net]) ^ stored != new_next[seed]:
+            return None
+    return pins
+
+
+def register_roots(cutter, changed, added, base, leaves, new_simulations, base_simulations, handled=()):
     roots = []
     patch = cutter.patch
     for point in changed:
-        if point[0] != "register":
+        if point[0] != "register" or point[1] in handled:
             continue
         name = point[1]
         new_keys = [register_keys_cached(simulation)[name] for simulation in new_simulations]
@@ -1781,17 +1967,19 @@ def patched_design(base, edits, library):
     return Design(module, library, "edited base")
 
 
-def check_patch(base, edits, library, cells, storage, roots, new, owned, seeds):
+def check_patch(base, edits, library, cells, storage, roots, new, owned, seeds, prior_names):
     """Key points of the edited base against the new netlist on fresh patterns, and an exhaustive
     comparison of each root over its support where that is small."""
-    state_names = {cell.spare.instance: (cell.register, storage[cell.register]) for cell in cells if cell.kind == "flop"}
+    state_names = dict(prior_names)
+    state_names.update({cell.spare.instance: (cell.register, storage[cell.register])
+                        for cell in cells if cell.kind == "flop"})
     edited = patched_design(base, edits, library)
     edited_simulations = simulate(edited, seeds, state_names)
     new_simulations = simulate(new, seeds)
     spare_instances = {instance for instance in base.cells if instance.startswith("spare_")}
     edited_points = key_points(edited_simulations, spare_instances - set(state_names))
     new_points = key_points(new_simulations)
-    base_points = key_points(simulate(base, seeds), spare_instances) if owned else {}
+    base_points = key_points(simulate(base, seeds, prior_names), spare_instances - set(prior_names)) if owned else {}
     faults = []
     for point, values in new_points.items():
         reference = base_points[point] if point in owned else values
@@ -1799,7 +1987,7 @@ def check_patch(base, edits, library, cells, storage, roots, new, owned, seeds):
             faults.append(f"{point[0]} {point[1]}")
     proved = 0
     for root in roots:
-        if root.kind == "port":
+        if root.kind == "port" or root.registers is not None:
             continue
         new_key = register_keys_cached(new_simulations[0])[root.name]
         edited_key = register_keys_cached(edited_simulations[0])[root.name]
@@ -1815,6 +2003,53 @@ def check_patch(base, edits, library, cells, storage, roots, new, owned, seeds):
 
 
 # Register map
+
+def read_prior_map(path):
+    """{spare instance: (register, complement stored)} of the flops that an earlier change built, from
+    its register map and the report beside it."""
+    flops = {}
+    for number, line, fields in table_rows(path, (4,), "register map"):
+        register, _, change, spare = fields
+        if change == "added":
+            if spare == "-":
+                raise EcoError(f"{path}:{number}: added register {register} names no spare")
+            flops[spare] = register
+    if not flops:
+        raise EcoError(f"{path}: names no flop that the earlier change added")
+    report = os.path.join(os.path.dirname(path), "report.txt")
+    try:
+        lines = open(report).read().splitlines()
+    except OSError as error:
+        raise EcoError(f"cannot read {report}: {error.strerror}")
+    stored = {}
+    for line in lines:
+        fields = line.strip().split(", ")
+        head = fields[0].split(": ")
+        if len(head) == 2 and head[1] in flops and len(fields) > 2 and fields[2].endswith(" stored"):
+            if head[0] != flops[head[1]] or fields[2] not in ("complement stored", "true value stored"):
+                raise EcoError(f"{report}: cannot parse the line of {head[1]}: {line.strip()}")
+            stored[head[1]] = fields[2] == "complement stored"
+    missing = sorted(set(flops) - set(stored))
+    if missing:
+        raise EcoError(f"{report} gives no storage for {', '.join(missing[:5])}")
+    return {instance: (register, stored[instance]) for instance, register in flops.items()}
+
+
+def prior_state_names(base, flops, prior_spares, synth_simulations):
+    """State names of the earlier change's flops, held to their registers' next states in the base's
+    own synthesis."""
+    synth_keys = register_keys_cached(synth_simulations[0])
+    for instance, (register, _) in flops.items():
+        if instance not in prior_spares or base.cells[instance][0].kind != "flop":
+            raise EcoError(f"{instance} of the earlier change is not a used spare flop of the base")
+        if register not in synth_keys:
+            raise EcoError(f"register {register} of the earlier change is not in the base's synthesis")
+    keys = register_keys(simulate(base, SEEDS[:1], flops)[0])
+    wrong = sorted(register for register, _ in flops.values() if keys[register]["next"] != synth_keys[register]["next"])
+    if wrong:
+        raise EcoError("flops of the earlier change differ from the base's synthesis: " + ", ".join(wrong[:5]))
+    return flops
+
 
 def write_register_map(path, rows):
     with open(path, "w") as out:
@@ -1862,11 +2097,19 @@ def run(args, report):
     spare_instances = {spare.instance for spare in spares} | {name for name in base.cells if name.startswith("spare_")}
     report.add(f"spares: {len(spares)} listed, {sum(free.values())} free")
 
-    # Key points on common sources
-    base_simulations = simulate(base, SEEDS)
+    # Key points on common sources. Spares that an earlier change used are base logic, and its flops
+    # carry their registers' names.
     synth_simulations = simulate(base_synth, SEEDS)
     new_simulations = simulate(new, SEEDS)
-    base_points = key_points(base_simulations, spare_instances)
+    prior_spares = set()
+    prior_names = {}
+    if args.prior_map:
+        prior_spares = {spare.instance for spare in spares if not spare.free and spare.kind not in TIE_KINDS}
+        prior_names = prior_state_names(base, read_prior_map(args.prior_map), prior_spares, synth_simulations)
+        report.add(f"earlier change: {len(prior_spares)} spares in use, {len(prior_names)} of them flops of "
+                   f"{args.prior_map}")
+    base_simulations = simulate(base, SEEDS, prior_names)
+    base_points = key_points(base_simulations, spare_instances - set(prior_names))
     synth_points = key_points(synth_simulations)
     new_points = key_points(new_simulations)
     changed, added, owned = compare_keys(new_points, base_points, synth_points)
@@ -1884,15 +2127,24 @@ def run(args, report):
     # Patch logic
     leaves = clock_leaves(base, placement, spare_instances)
     patch = Patch(kind_variants(kinds))
-    index = base_index(base, base_simulations[0], spare_instances)
+    index = base_index(base, base_simulations[0], spare_instances - prior_spares)
     cutter = Cutter(new, new_simulations, base_simulations, index, {point[1] for point in added}, patch)
-    roots = register_roots(cutter, changed, added, base, leaves, new_simulations, base_simulations)
+    gates = gate_roots(cutter, changed, base, new_simulations, base_simulations)
+    selects = select_roots(base, changed, prior_spares, gates, new_simulations, base_simulations)
+    handled = {name for root in gates + selects for name in root.registers}
+    for root in gates:
+        report.add(f"  enable of clock gate {root.name} for {len(root.registers)} registers: "
+                   + ", ".join(root.registers))
+    for root in selects:
+        report.add(f"  enable of {root.registers[0]} at {root.name}, from the earlier change")
+    roots = gates + selects + register_roots(cutter, changed, added, base, leaves, new_simulations, base_simulations,
+                                             handled)
     for point in changed:
         if point[0] == "port":
             roots.append(Root("port", point[1], cutter.resolve(new.port_nets[point[1]][1])))
     previous = {}
     for root in roots:
-        if root.kind == "register":
+        if root.kind == "register" and root.registers is None:
             new_key = register_keys_cached(new_simulations[0])[root.name]
             base_key = register_keys_cached(base_simulations[0])[root.name]
             if new_key["enable"] != base_key["enable"]:
@@ -1986,21 +2238,26 @@ def run(args, report):
 
     # Register map
     spare_of = {cell.register: cell.spare.instance for cell in cells if cell.kind == "flop"}
+    spare_of.update({name: instance for instance, (name, _) in prior_names.items()})
     rows = []
     for root in roots:
-        if root.kind == "register":
-            rows.append((root.name, root.clock, "next state", "-"))
+        if root.registers is not None:
+            rows += [(name, root.clock, "enable", spare_of.get(name, "-")) for name in root.registers]
+        elif root.kind == "register":
+            rows.append((root.name, root.clock, "next state", spare_of.get(root.name, "-")))
         elif root.kind == "flop":
             rows.append((root.name, root.clock, "added", spare_of[root.name]))
-    rows.sort()
+    rows = sorted(set(rows))
     write_register_map(os.path.join(args.out, "register_map.tsv"), rows)
 
     # Edited base against the new netlist
     check_seeds = (SEEDS[-1] + 1,)
-    faults, proved, total = check_patch(base, edits, library, cells, storage, roots, new, owned, check_seeds)
+    faults, proved, total = check_patch(base, edits, library, cells, storage, roots, new, owned, check_seeds,
+                                        prior_names)
     report.add(f"check: edited base against the new netlist at {total} key points on {PATTERN_COUNT} fresh patterns, "
                f"{len(faults)} differ")
-    report.add(f"check: {proved} of {sum(1 for root in roots if root.kind != 'port')} patched registers proved "
+    report.add(f"check: {proved} of {sum(1 for root in roots if root.kind != 'port' and root.registers is None)} "
+               f"patched registers proved "
                f"over their support (up to {PROOF_LIMIT} sources)")
     if faults:
         raise EcoError(f"edited base differs from the new netlist at {', '.join(faults[:5])}")
@@ -2027,6 +2284,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--swaps", action="store_true",
                         help="after the nearest-first layout, move and swap spares to shorten the longest joins")
+    parser.add_argument("--prior-map", help="register map of the earlier change that the base carries")
     parser.add_argument("--base-slack", help="setup slack of each base net (eco_paths.tcl), for buffered taps")
     parser.add_argument("--tap-slack", type=float, default=150.0,
                         help="setup slack in ps under which a tapped base net gets a buffer")

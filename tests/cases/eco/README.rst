@@ -29,6 +29,12 @@ and prints the message shown as its last line.
    * - ``--base-final unchained_final.v`` (the final netlist with the SI of ``r2_q`` on
        ``scan_en``, so no chain link joins two flops)
      - ``eco patch: FAIL no chain link between two flops of one leaf clock net of clk for r1_q``
+   * - ``--prior-map prior_free/register_map.tsv`` (an earlier change whose flop ``r9_q`` is
+       ``spare_c00_flop_0``, which is free in the base)
+     - ``eco patch: FAIL spare_c00_flop_0 of the earlier change is not a used spare flop of the base``
+   * - ``--prior-map prior_unstored/register_map.tsv`` (the same map, with a report that does not
+       say how the flop stores its register)
+     - ``eco patch: FAIL tests/cases/eco/prior_unstored/report.txt gives no storage for spare_c00_flop_0``
    * - ``eco_base.py check --base base --record released.sha256``
      - ``eco base: PASS``
    * - ``eco_base.py check --base fake_base --record released.sha256``
