@@ -112,13 +112,14 @@ FORCE:
 
 # Continuous integration: function sign-off, the drain SRAM access check,
 # the flow through placement, equivalence, the early constraint checks of both
-# parts and the floorplan checks. Every step runs, and the summary line counts them.
+# parts, the floorplan checks and the reduced status sweep. Every step runs, and the
+# summary line counts them.
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 4
 CI_DIR       := $(BUILD_DIR)/ci
 CI_STEPS     := tools-check ci-lock ci-function ci-function-1200 ci-drain-access ci-flow-steps ci-early \
 	ci-early-1200 ci-floorplan-cases ci-measure-cases ci-eco-cases ci-eco-masks-cases ci-model ci-ncol \
-	ci-formal ci-formal-cases
+	ci-formal ci-formal-cases ci-cdc-status ci-cdc-status-cases
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -175,3 +176,8 @@ ci-ncol:
 ci-formal: formal
 
 ci-formal-cases: formal-cases
+
+# The reduced core reset sweep of the status crossing, and its bad input
+ci-cdc-status: cdc-status-reduced
+
+ci-cdc-status-cases: cdc-status-cases

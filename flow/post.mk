@@ -313,21 +313,16 @@ $(MAKE) scan-flush NETLIST=$(FINAL_NETLIST) || echo scan-flush >> $(SIGNOFF_FAIL
 $(MAKE) four-state NETLIST=$(FINAL_NETLIST) || echo four-state >> $(SIGNOFF_FAILED)
 $(MAKE) drain-access || echo drain-access >> $(SIGNOFF_FAILED)
 $(MAKE) capture-timing || echo capture-timing >> $(SIGNOFF_FAILED)
-$(if $(filter 1200,$(GRADE)),$(MAKE) eco-trials || echo eco-trials >> $(SIGNOFF_FAILED))
+$(MAKE) cdc-status || echo cdc-status >> $(SIGNOFF_FAILED)
 @if test -e $(SIGNOFF_FAILED); then echo "failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 @echo "sign-off command and own checks passed"
 endef
 
-# Each part signs off in its own build folder: the 1066.7 MHz block of record, the released base
-# with the change in metal, under signoff/tpe_eco.toml, and the 1200 MHz grade, the full flow from
-# rtl/, under signoff/tpe_1200.toml. make signoff runs both, and fails if either fails.
-ifeq ($(GRADE),1200)
-SIGNOFF_BUILD  := gds views
-SIGNOFF_CONFIG := signoff/tpe_1200.toml
-else
+# Each part signs off in its own build folder, as its released base with the change of rtl/ in
+# metal: the 1066.7 MHz part under signoff/tpe_eco.toml and the 1200 MHz grade under
+# signoff/tpe_1200_eco.toml. make signoff runs both, and fails if either fails.
 SIGNOFF_BUILD  := metal-eco
-SIGNOFF_CONFIG := signoff/tpe_eco.toml
-endif
+SIGNOFF_CONFIG := $(ECO_SIGNOFF)
 
 .PHONY: signoff-part
 signoff-part: $(SIGNOFF_BUILD)
@@ -345,13 +340,15 @@ signoff:
 
 respin-signoff: gds views
 	rm -f $(SIGNOFF_FAILED)
-	unset MAKEFLAGS MFLAGS MAKELEVEL; $(call run_signoff,signoff/tpe.toml,-j $(SIGNOFF_JOBS),$(LOG_DIR)/signoff.log) \
+	unset MAKEFLAGS MFLAGS MAKELEVEL; $(call run_signoff,$(LEVEL_CONFIG),-j $(SIGNOFF_JOBS),$(LOG_DIR)/signoff.log) \
 		|| echo "sign-off command" >> $(SIGNOFF_FAILED)
 	$(own_checks)
 
-# The all-layer respin of the RTL of record, run once for the record: the whole flow from a copy of
-# the committed sources, in a folder of its own, signed off with signoff/tpe.toml
-RESPIN_SOURCE := build/respin/src
+# The all-layer respin of the RTL of record, run once for the record: the whole flow of the part from a
+# copy of the committed sources, in a folder of its own, signed off with signoff/tpe.toml or
+# signoff/tpe_1200.toml. The grade's configuration holds its pins and outline to the block of record,
+# so the copy takes the final DEF of the block of record from this tree's build/tpe.
+RESPIN_SOURCE := build/respin$(if $(filter 1200,$(GRADE)),_1200)/src
 
 .PHONY: respin respin-signoff
 respin:
@@ -361,5 +358,9 @@ respin:
 	mkdir -p $(RESPIN_SOURCE)
 	git archive HEAD | tar -x -C $(RESPIN_SOURCE)
 	git rev-parse HEAD > $(RESPIN_SOURCE)/.commit
+	$(if $(filter 1200,$(GRADE)),test -s build/tpe/final.def \
+		|| { echo "respin refused: build/tpe/final.def, the block of record, is missing"; exit 1; }; \
+		mkdir -p $(RESPIN_SOURCE)/build/tpe; cp build/tpe/final.def $(RESPIN_SOURCE)/build/tpe/final.def)
 	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES $(MAKE) --no-print-directory -C $(RESPIN_SOURCE) \
-		respin-signoff THREADS=$(THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS) 2>&1 | tee $(RESPIN_SOURCE)/../respin.log
+		respin-signoff GRADE=$(GRADE) THREADS=$(THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS) 2>&1 \
+		| tee $(RESPIN_SOURCE)/../respin.log

@@ -53,35 +53,19 @@ release-model-compare: model-compare
 
 release-scan-chains: $(SCAN_CHAIN_VIEW) views-cases
 
-# The grade is a base for later metal-only changes: its final DEF and netlist must be the ones whose
-# digests were recorded beside those of 1.2
-GRADE_BASE_RECORD := eco/base_1200.sha256
-
-.PHONY: release-grade-base
-release-grade-base:
-	$(PYTHON) scripts/eco_base.py check --base $(BUILD_DIR) --record $(GRADE_BASE_RECORD)
-
-# The layers and wires that the change touched, against the base
 .PHONY: release-eco-record
 release-eco-record: eco-masks eco-wires
 
 # Release steps in order. Each writes its output to $(RELEASE_DIR)/STEP.log and its verdict lines
 # to verdicts.txt. release-checks runs our checks alone, on a build that is already there.
-# The 1066.7 MHz part is the block of record, the base of release 1.2 with the change in metal; the
-# 1200 MHz grade is the full flow from rtl/, and a new base, on which the metal-only trials must close.
-ifeq ($(GRADE),1200)
-RELEASE_BUILD_TARGETS := gds views
-RELEASE_CONFIG        := signoff/tpe_1200.toml
-RELEASE_CHECKS        := measure-built scan-flush four-state check-floorplan-built drain-access capture-timing \
-	release-model-compare release-scan-chains release-grade-base eco-trials
-else
+# Each part is its released base with the change of rtl/ in metal: the 1066.7 MHz part on the block
+# of record of 1.3, the 1200 MHz grade on the grade base of 1.4.
 RELEASE_BUILD_TARGETS := metal-eco
-RELEASE_CONFIG        := signoff/tpe_eco.toml
+RELEASE_CONFIG        := $(ECO_SIGNOFF)
 RELEASE_CHECKS        := measure-built scan-flush four-state check-floorplan-built drain-access capture-timing \
-	release-model-compare release-scan-chains release-eco-record
-endif
+	release-model-compare release-scan-chains release-eco-record eco-paths cdc-status
 RELEASE_NETLIST_STEPS := scan-flush four-state
-RELEASE_VERDICTS := ^(SIGNOFF |slice distance:|SLVT share:|utilisation:|spare check:|clock tree at|scan flush|four-state check|check_floorplan:|scan chains:|drain SRAM access:|capture timing: (slow|fast) PASS|[0-9]+ differences over|eco (base|patch|change|masks|wires):|eco trial [^ ]+:|spare eco:|masks to order:)
+RELEASE_VERDICTS := ^(SIGNOFF |slice distance:|SLVT share:|utilisation:|spare check:|clock tree at|scan flush|four-state check|check_floorplan:|scan chains:|drain SRAM access:|capture timing: (slow|fast) PASS|[0-9]+ differences over|eco (base|patch|change|masks|wires):|eco trial [^ ]+:|eco paths:|spare eco:|masks to order:|cdc status:|clk [0-9.]+ ns, pclk phase)
 
 .PHONY: release release-part release-ready release-steps release-checks release-build release-signoff release-summary
 

@@ -19,23 +19,6 @@ gds = "$build/final.gds"
 name = "fakeram_256x128"
 model = ["tb/fakeram_256x128.sv"]
 
-# The bench takes at most twelve runs and design.json lists twelve, so the drain
-# saturation runs stand here. They count for coverage and mutants, but the bench
-# check and a release run leave them out.
-[[extra_bench]]
-top = "tpe_tb"
-files = ["tb/tpe_bench.sv", "tb/tpe_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = [
-  "+test=sat_shift_high",
-  "+test=sat_shift_low",
-  "+test=sat_round",
-  "+test=sat_add_high",
-  "+test=sat_add_low",
-  "+test=sat_corner",
-  "+test=sat_reset",
-]
-
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

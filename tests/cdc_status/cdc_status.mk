@@ -1,5 +1,5 @@
-# Core reset sweep over the status crossing, on the RTL (tests/cdc_status/README.rst).
-# It is not a CI step, and it fails on the present RTL, which has the defect it looks for.
+# Core reset sweep over the status crossing, on the RTL (tests/cdc_status/README.rst). The full
+# sweep runs in make signoff and make release; CI runs the reduced one and its bad input.
 
 ifeq ($(origin run_bench_sim),undefined)
 include tools/sim_tools.mk
@@ -68,3 +68,21 @@ cdc-status:
 	if test $$broken -ne 0; then echo "$$broken of $(words $(CDC_STATUS_RUNS)) runs did not run"; fi; \
 	if test $$failed -eq 0 && test $$broken -eq 0; then echo "cdc status: PASS"; \
 	else echo "cdc status: FAIL $$((failed + broken)) cases"; exit 1; fi
+
+# Reduced sweep for CI: the minimum reset length, two slots and one pclk phase at each clock. Its
+# bad input expects STATUS 0x0F before the reset, so every case must fail.
+CDC_STATUS_REDUCED      := 0.9375:0.03 0.8333:0.10
+CDC_STATUS_REDUCED_ARGS := +lengths=1 +slots=2
+
+.PHONY: cdc-status-reduced cdc-status-cases
+cdc-status-reduced:
+	$(MAKE) --no-print-directory cdc-status CDC_STATUS_DIR=$(CDC_STATUS_DIR)_reduced \
+		CDC_STATUS_RUNS="$(CDC_STATUS_REDUCED)" CDC_STATUS_ARGS="$(CDC_STATUS_REDUCED_ARGS)"
+
+cdc-status-cases:
+	mkdir -p $(CDC_STATUS_DIR)_cases
+	! $(MAKE) --no-print-directory cdc-status CDC_STATUS_DIR=$(CDC_STATUS_DIR)_wrong CDC_STATUS_RUNS="$(CDC_STATUS_REDUCED)" \
+		CDC_STATUS_ARGS="$(CDC_STATUS_REDUCED_ARGS) +wrong_expectation" > $(CDC_STATUS_DIR)_cases/wrong.txt 2>&1
+	grep -qx "cdc status: FAIL 274 cases" $(CDC_STATUS_DIR)_cases/wrong.txt \
+		|| { tail -n 5 $(CDC_STATUS_DIR)_cases/wrong.txt; exit 1; }
+	@echo "cdc status cases: PASS, the wrong expectation failed every case"
