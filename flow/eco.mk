@@ -26,6 +26,8 @@ ECO_BASE        ?= $(ECO_BASE_SOURCE)/build/tpe
 ECO_BASE_TARGETS ?= metal-eco
 ECO_RECORD      ?= eco/block_1_3.sha256
 ECO_PRIOR_MAP   ?= $(ECO_BASE)/eco/patch/register_map.tsv
+# The block of record has no route guides of its own: those of the base of 1.2 inside its tree
+ECO_GUIDE       ?= $(ECO_BASE_SOURCE)/build/base/src/build/tpe/5_1_route_global.guide
 ECO_SIGNOFF     ?= signoff/tpe_eco.toml
 # The sign-off's crossing entries name spare flops, which the change of 1.3 picked: each register that
 # a crossing starts from must be named there by its spare
@@ -62,7 +64,9 @@ ECO_BASE_THREADS := 4
 .PHONY: metal-eco eco-base-build eco-base eco-record eco-change eco-synth eco-base-slack eco-patch eco-layout \
 	spare-eco eco-finish eco-cases
 
-# Sources of the base from its commit, built by its own makefile without our make flags
+# Sources of the base from its commit, built by its own makefile without our make flags. The base of
+# 1.5 on the 1066.7 MHz part is itself a changed block, whose makefile takes its own base from this
+# repository, so the sources see its git folder.
 eco-base-build:
 	@commit=$$(git rev-parse --verify "$(ECO_RELEASE)^{commit}") || { echo "eco base: FAIL no commit $(ECO_RELEASE)"; exit 1; }; \
 	if [ "$$(cat $(ECO_BASE_SOURCE)/.commit 2>/dev/null)" != "$$commit" ]; then \
@@ -71,8 +75,8 @@ eco-base-build:
 		echo "$$commit" > $(ECO_BASE_SOURCE)/.commit; \
 		echo "eco base: sources of $$commit in $(ECO_BASE_SOURCE)"; \
 	fi
-	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES $(MAKE) --no-print-directory -C $(ECO_BASE_SOURCE) \
-		$(ECO_BASE_TARGETS) THREADS=$(ECO_BASE_THREADS) > $(ECO_BASE_SOURCE)/../build.log 2>&1 \
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES GIT_DIR=$$(git rev-parse --absolute-git-dir) \
+		$(MAKE) --no-print-directory -C $(ECO_BASE_SOURCE) $(ECO_BASE_TARGETS) THREADS=$(ECO_BASE_THREADS) > $(ECO_BASE_SOURCE)/../build.log 2>&1 \
 		|| { tail -n 30 $(ECO_BASE_SOURCE)/../build.log; exit 1; }
 	$(MAKE) --no-print-directory eco-base
 
@@ -117,7 +121,8 @@ eco-layout: eco-patch
 spare-eco:
 	mkdir -p $(BUILD_DIR)/reports $(LOG_DIR)
 	$(call run_layout,flow/spare_eco.tcl,$(LOG_DIR)/5_4_spare_eco.log,\
-		ECO_BASE=$(ECO_BASE) ECO_EDITS=$(BUILD_DIR)/eco/edits.tsv FUNC_SDC=$(FUNC_SDC) PNR_SETTINGS=$(PNR_SETTINGS)) \
+		ECO_BASE=$(ECO_BASE) ECO_EDITS=$(BUILD_DIR)/eco/edits.tsv FUNC_SDC=$(FUNC_SDC) PNR_SETTINGS=$(PNR_SETTINGS) \
+		$(if $(ECO_GUIDE),ECO_GUIDE=$(ECO_GUIDE))) \
 		|| { grep -E '^(Error|\[ERROR)' $(LOG_DIR)/5_4_spare_eco.log; exit 1; }
 	grep '^spare eco:' $(BUILD_DIR)/reports/5_4_spare_eco.rpt
 	cp $(ECO_BASE)/spares.tsv $(ECO_BASE)/slices.tsv $(ECO_BASE)/3_4_place_dp.def $(BUILD_DIR)/
@@ -211,7 +216,8 @@ eco-cases:
 	grep -qx "eco trial unparsed: FAIL no timing summary at both corners" $(ECO_CASES_DIR)/trial_unparsed.txt
 	@echo "eco cases: PASS"
 
-# Worst setup and hold through the used spares, at each corner in a session of its own
+# Worst setup and hold through the used spares, at each corner in a session of its own. On a base
+# that carries an earlier change, through the spares of this change alone.
 ECO_PATH_CORNERS := slow fast
 
 .PHONY: eco-paths
@@ -219,6 +225,7 @@ eco-paths:
 	mkdir -p $(ECO_WORK)
 	for corner in $(ECO_PATH_CORNERS); do \
 		BUILD_DIR=$(ECO_BUILD) ECO_CORNER=$$corner ECO_SPARES=$(ECO_BUILD)/views/spares.tsv FUNC_SDC=$(FUNC_SDC) \
+			$(if $(ECO_PRIOR_MAP),ECO_CHANGE_SPARES=$(ECO_WORK)/patch/spares_used.tsv) \
 			$(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/eco_paths.tcl \
 			> $(ECO_WORK)/eco_paths_$$corner.log 2>&1; status=$$?; \
 		grep '^eco paths' $(ECO_WORK)/eco_paths_$$corner.log; \

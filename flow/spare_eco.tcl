@@ -12,7 +12,10 @@ set stage_input $base_dir/final.odb
 source flow/route_timing.tcl
 free_test_controls
 set block [ord::get_db_block]
-read_guides $base_dir/5_1_route_global.guide
+# A base that is itself a changed block has no guides of its own: it reads its own base's, and the
+# nets of its earlier change keep their wires. The guides after this change are written for the next.
+set guide_file [expr {[info exists ::env(ECO_GUIDE)] ? $::env(ECO_GUIDE) : "$base_dir/5_1_route_global.guide"}]
+read_guides $guide_file
 
 # Cells and places of the base, to hold the result to them
 set base_cells [dict create]
@@ -119,5 +122,6 @@ puts $report "\nspare eco: $created nets created, $connected pins connected, [di
 puts $report "cells added 0, moved $moved, resized $changed"
 close $report
 
+write_guides $build_dir/5_4_spare_eco.guide
 write_db $build_dir/5_4_spare_eco.odb
 write_def $build_dir/5_4_spare_eco.def

@@ -104,6 +104,31 @@ if {![llength $used]} {
   fail "$::env(ECO_SPARES) marks no spare as used"
 }
 
+# On a block that carries an earlier change, ECO_CHANGE_SPARES (the patch's spares_used.tsv) keeps the
+# spares of this change alone
+if {[info exists ::env(ECO_CHANGE_SPARES)]} {
+  if {![file readable $::env(ECO_CHANGE_SPARES)]} {
+    fail "cannot read $::env(ECO_CHANGE_SPARES)"
+  }
+  set change {}
+  set listed [open $::env(ECO_CHANGE_SPARES)]
+  while {[gets $listed line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    set name [lindex [split $line "\t"] 0]
+    if {[lsearch -exact $used $name] < 0} {
+      fail "$name of $::env(ECO_CHANGE_SPARES) is not a used spare of $::env(ECO_SPARES)"
+    }
+    lappend change $name
+  }
+  close $listed
+  if {![llength $change]} {
+    fail "$::env(ECO_CHANGE_SPARES) names no spare"
+  }
+  set used $change
+}
+
 # Paths through the outputs of the used cells, flops included, and paths that end at the data and
 # scan inputs of the used flops, which run through no output of a used cell where a base net or a
 # chain link feeds the flop directly
