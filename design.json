@@ -35,11 +35,11 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=stalls +seed=1",
-      "+test=stalls +seed=2",
+      "+test=stalls",
       "+test=reset +seed=1",
       "+test=reset +seed=2",
       "+test=reset_sweep",
+      "+test=saturation",
       "+test=malformed",
       "+test=extremes",
       "+test=supply_limit",

@@ -70,6 +70,8 @@ module tpe_bench #(
   localparam logic [11:0] ADDR_STATUS = 12'h024;
   localparam logic [11:0] ADDR_ROWS = 12'h028;
   localparam logic [31:0] ID_VALUE = 32'h5450_4531;
+  localparam logic [31:0] PIX_ORDER = 32'h02;
+  localparam logic [31:0] PRM_KIND = 32'h04;
   localparam logic [31:0] DRAIN_SAT = 32'h10;
 
   // Reset kinds
@@ -215,6 +217,36 @@ module tpe_bench #(
   int waited_accesses = 0;
   longint watchdog_cycles = 200000;
 
+  // Status reads around core resets
+  localparam real STALE_NS = 200.0;
+  localparam real FRESH_NS = 400.0;
+  localparam int ENTRY_EDGES = 3;
+  localparam int STATUS_CYCLES = 73;
+  localparam int ROWS_STRIDE = 8;
+  localparam real SETTLE_NS = STALE_NS + 40.0;
+  bit status_reading = 1'b0;
+  bit status_setup = 1'b0;
+  bit status_access = 1'b0;
+  int status_parity = 0;
+  bit status_swap = 1'b0;
+  longint status_first_edge = 0;
+  int status_case = -1;
+  int status_half = 0;
+  int status_resets = 0;
+  real status_fall = -1.0;
+  real status_rise = -1.0;
+  bit status_fresh = 1'b1;
+  bit status_fresh_at_fall = 1'b1;
+  longint status_fresh_edge = 0;
+  int status_reads = 0;
+  int status_faults = 0;
+  bit history_on = 1'b0;
+  real history_time [$];
+  logic [31:0] history_status [$];
+  logic [31:0] history_rows [$];
+  logic [3:0] entry_edges [STATUS_CYCLES];
+  bit failed_cycle [STATUS_CYCLES];
+
   // Reporting
 
   function automatic void error(string message);
@@ -341,12 +373,24 @@ module tpe_bench #(
       fail_now({"missing or short test data ", cases_dir, "/norm.hex"});
     if (!with_rows)
       return;
+    $readmemh({cases_dir, "/positional.hex"}, positional_mem);
+    load_rows(case_name);
+  endtask
+
+  // Rows and tokens of one case. Both memories are cleared first, so that a
+  // missing file cannot leave an earlier case's data in place.
+  task automatic load_rows(string name);
+    case_name = name;
+    for (int index = 0; index < MAX_ROWS * ROW_FIELDS; index++)
+      row_mem[index] = 'x;
+    for (int index = 0; index <= MAX_ROWS * ROW_TOKEN_WORDS; index++)
+      token_mem[index] = 'x;
     $readmemh({cases_dir, "/", case_name, "_rows.hex"}, row_mem);
     $readmemh({cases_dir, "/", case_name, "_tokens.hex"}, token_mem);
-    $readmemh({cases_dir, "/positional.hex"}, positional_mem);
-    if (row_mem[ROW_FIELDS - 2] > MAX_SETS ||
+    if ($isunknown(row_mem[ROW_FIELDS - 2]) || row_mem[ROW_FIELDS - 2] > MAX_SETS ||
         positional_mem[row_mem[ROW_FIELDS - 2] * PASSES * PASS_WORDS] !== WORD_MARKER)
-      fail_now({"missing or short test data ", cases_dir, "/positional.hex"});
+      fail_now({"missing or short test data ", cases_dir, "/positional.hex or ", cases_dir, "/",
+                case_name, "_rows.hex"});
   endtask
 
   function automatic int row_stripe(int row);
@@ -478,6 +522,8 @@ module tpe_bench #(
     word = pix_queue.pop_front();
     pix_accepted++;
     pix_marked[word.mark]++;
+    if (word.mark == MARK_OTHER)
+      history_note(PIX_ORDER, 0);
     if (word.tag >= 0) begin
       row = word.tag >> 12;
       index = word.tag & 32'hFFF;
@@ -497,6 +543,8 @@ module tpe_bench #(
     word = prm_queue.pop_front();
     prm_accepted++;
     prm_marked[word.mark]++;
+    if (word.mark == MARK_KIND && word.user == 2'd3)
+      history_note(PRM_KIND, 0);
     if (watched_tag >= 0 && word.tag == watched_tag)
       watched_cycle = cycle;
     if (second_watched_tag >= 0 && word.tag == second_watched_tag)
@@ -523,22 +571,22 @@ module tpe_bench #(
     if ($isunknown(data) || $isunknown(last)) begin
       mismatches++;
       if (mismatches <= 12)
-        $display("MISMATCH test=%s row %0d token %0d word %0d: unknown data %h last %b",
-                 test_name, expected_row, token, word, data, last);
+        $display("MISMATCH %s row %0d token %0d word %0d: unknown data %h last %b",
+                 case_name, expected_row, token, word, data, last);
     end else begin
       for (int channel = 0; channel < 8; channel++)
         if (data[8 * channel +: 8] != expected[8 * channel +: 8]) begin
           mismatches++;
           if (mismatches <= 12)
-            $display("MISMATCH test=%s row %0d token %0d channel %0d: expected %0d got %0d",
-                     test_name, expected_row, token, 8 * word + channel,
+            $display("MISMATCH %s row %0d token %0d channel %0d: expected %0d got %0d",
+                     case_name, expected_row, token, 8 * word + channel,
                      $signed(expected[8 * channel +: 8]), $signed(data[8 * channel +: 8]));
         end
       if (last != expected_last) begin
         mismatches++;
         if (mismatches <= 12)
-          $display("MISMATCH test=%s row %0d token %0d word %0d: tok_tlast %b, expected %b",
-                   test_name, expected_row, token, word, last, expected_last);
+          $display("MISMATCH %s row %0d token %0d word %0d: tok_tlast %b, expected %b",
+                   case_name, expected_row, token, word, last, expected_last);
       end
     end
     if (expected_word == 0)
@@ -547,7 +595,8 @@ module tpe_bench #(
     expected_word++;
     if (expected_word == ROW_TOKEN_WORDS) begin
       last_token_cycle[expected_row] = cycle;
-      $display("row %0d of %s checked at cycle %0d", expected_row, test_name, cycle);
+      $display("row %0d of %s checked at cycle %0d", expected_row, case_name, cycle);
+      history_note(32'h0, 1);
       rows_done++;
       expected_row++;
       expected_word = 0;
@@ -947,6 +996,330 @@ module tpe_bench #(
     end
   endtask
 
+  // Status reads around core resets
+
+  function automatic longint pclk_edge(real moment);
+    return longint'($floor((moment - pclk_phase) / (2.0 * PCLK_HALF) + 0.5));
+  endfunction
+
+  function automatic real pclk_edge_time(longint index);
+    return pclk_phase + 2.0 * PCLK_HALF * real'(index);
+  endfunction
+
+  function automatic longint pclk_edge_after(real moment);
+    return longint'($floor((moment - pclk_phase) / (2.0 * PCLK_HALF))) + 1;
+  endfunction
+
+  // Core values since the last core reset
+  function automatic void history_restart(logic [31:0] status, logic [31:0] rows);
+    history_time.delete();
+    history_status.delete();
+    history_rows.delete();
+    history_time.push_back(-1.0e30);
+    history_status.push_back(status);
+    history_rows.push_back(rows);
+  endfunction
+
+  function automatic void history_note(logic [31:0] status, int rows);
+    if (!history_on)
+      return;
+    history_time.push_back($realtime);
+    history_status.push_back(history_status[history_status.size() - 1] | status);
+    history_rows.push_back(history_rows[history_rows.size() - 1] + 32'(rows));
+  endfunction
+
+  // Value held at some moment from first to last
+  function automatic bit history_held(logic [11:0] address, logic [31:0] value, real first,
+                                      real last);
+    real start;
+    real stop;
+    logic [31:0] held;
+    for (int index = 0; index < history_time.size(); index++) begin
+      start = history_time[index];
+      stop = index + 1 < history_time.size() ? history_time[index + 1] : 1.0e30;
+      held = address == ADDR_STATUS ? history_status[index] : history_rows[index];
+      if (start <= last && stop > first && held === value)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // STATUS and ROWS alternate in pairs of edges. With reads on odd edges in
+  // one reset and on even edges in the other, each register gets every second
+  // edge, and odd cycles swap the two.
+  function automatic logic [11:0] status_register(longint index);
+    longint place;
+    place = ((index - status_first_edge + 1) % 4 + 4) % 4;
+    return (((place & 2) == 0) ^ status_swap) ? ADDR_STATUS : ADDR_ROWS;
+  endfunction
+
+  function automatic string status_case_name();
+    if (status_case < 0)
+      return "status calibration";
+    return $sformatf("status case %0d%s", status_case, status_half == 0 ? "a" : "b");
+  endfunction
+
+  function automatic void judge_status_read(longint index, logic [11:0] address,
+                                            logic [31:0] data, logic slave_error);
+    real sampled;
+    longint after_fall;
+    longint after_rise;
+    string fault;
+    string place;
+    string name;
+    logic [31:0] previous;
+    sampled = pclk_edge_time(index);
+    fault = "";
+    place = "";
+    status_reads++;
+    if ($isunknown({data, slave_error})) begin
+      fault = "a known response";
+    end else if (status_fall >= 0.0 && sampled > status_fall &&
+                 (status_rise < 0.0 || sampled < status_rise)) begin
+      after_fall = index - pclk_edge_after(status_fall) + 1;
+      place = $sformatf("pclk edge %0d after rst_n fell", after_fall);
+      if (status_case >= 0 && after_fall <= 4)
+        entry_edges[status_case][after_fall - 1] = 1'b1;
+      if (after_fall <= ENTRY_EDGES) begin
+        previous = address == ADDR_STATUS ? history_status[history_status.size() - 1]
+                                         : history_rows[history_rows.size() - 1];
+        if (!(data === 32'h0 && slave_error === 1'b1) &&
+            !(slave_error === 1'b0 && status_fresh_at_fall &&
+              history_held(address, data, sampled - STALE_NS, status_fall)))
+          fault = $sformatf("%h with 0 or 00000000 with 1", previous);
+      end else if (!(data === 32'h0 && slave_error === 1'b1)) begin
+        fault = "00000000 with 1";
+      end
+    end else begin
+      after_rise = status_rise >= 0.0 && sampled > status_rise ?
+                   index - pclk_edge_after(status_rise) + 1 : 0;
+      if (after_rise > 0)
+        place = $sformatf("pclk edge %0d after rst_n rose", after_rise);
+      else
+        place = $sformatf("pclk edge %0d", index);
+      if (slave_error === 1'b1) begin
+        if (data !== 32'h0)
+          fault = "00000000 with apb_pslverr";
+        else if (status_fresh)
+          fault = "no apb_pslverr after a read without it";
+        else if (sampled > status_rise + FRESH_NS)
+          fault = $sformatf("no apb_pslverr %0.0f ns after the core reset", FRESH_NS);
+      end else if (after_rise == 1) begin
+        fault = "00000000 with 1 in the first pclk cycle after the core reset";
+      end else if (!history_held(address, data, sampled - STALE_NS, sampled)) begin
+        fault = $sformatf("the core's value of the last %0.0f ns", STALE_NS);
+      end else if (!status_fresh) begin
+        status_fresh = 1'b1;
+        status_fresh_edge = index;
+      end
+    end
+    if (fault == "")
+      return;
+    status_faults++;
+    if (status_case >= 0)
+      failed_cycle[status_case] = 1'b1;
+    name = address == ADDR_STATUS ? "STATUS" : "ROWS";
+    error($sformatf("%s: %s read sampled at %s: %h with apb_pslverr %b, expected %s",
+                    status_case_name(), name, place, data, slave_error, fault));
+  endfunction
+
+  // Back-to-back reads, a setup phase on every second pclk edge
+  always @(negedge pclk) begin : status_reader
+    longint index;
+    index = pclk_edge($realtime - PCLK_HALF);
+    if (status_setup) begin
+      status_setup = 1'b0;
+      status_access = 1'b1;
+      apb_penable = 1'b1;
+      if (apb_pready !== 1'b1)
+        error($sformatf("%s: no apb_pready", status_case_name()));
+      judge_status_read(index, apb_paddr, apb_prdata, apb_pslverr);
+    end else if (status_access || status_reading) begin
+      status_access = 1'b0;
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      if (status_reading && ((index + 1) & 1) == status_parity) begin
+        apb_psel = 1'b1;
+        apb_pwrite = 1'b0;
+        apb_paddr = status_register(index + 1);
+        status_setup = 1'b1;
+      end
+    end
+  end
+
+  task automatic stop_status_reads();
+    status_reading = 1'b0;
+    wait (!status_setup && !status_access);
+  endtask
+
+  // rst_n falls at the falling clk edge of cycle k after the origin, or a
+  // quarter cycle to one side where that edge is near a pclk edge. The reset
+  // is made longer only where no choice keeps both of its edges off pclk edges.
+  task automatic plan_core_reset(longint origin, int k, output real fall, output real rise);
+    real start;
+    real middle;
+    real shifts [3] = '{0.0, -0.25, 0.25};
+    longint first_rise;
+    int length;
+    start = pclk_edge_time(origin);
+    first_rise = longint'($floor(start / period_ns - 0.5)) + 1;
+    while ((real'(first_rise) + 0.5) * period_ns <= start + 0.001)
+      first_rise++;
+    middle = (real'(first_rise + k) + 1.0) * period_ns;
+    length = min_reset_cycles();
+    fall = -1.0;
+    foreach (shifts[choice])
+      if (fall < 0.0 && quiet_at(middle + shifts[choice] * period_ns) &&
+          quiet_at(middle + (shifts[choice] + length) * period_ns))
+        fall = middle + shifts[choice] * period_ns;
+    if (fall < 0.0) begin
+      foreach (shifts[choice])
+        if (fall < 0.0 && quiet_at(middle + shifts[choice] * period_ns))
+          fall = middle + shifts[choice] * period_ns;
+      while (!quiet_at(fall + length * period_ns))
+        length++;
+      $display("%s: core reset of %0d cycles, to keep its rise off a pclk edge",
+               status_case_name(), length);
+    end
+    rise = fall + length * period_ns;
+    if (fall < $realtime + 1.0)
+      fail_now($sformatf("%s: rst_n fall planned too late", status_case_name()));
+  endtask
+
+  // Core reset alone, then a parameter word of kind 3 or a pixel word without
+  // pix_tuser in turn, so STATUS changes from 0x4 to 0x2 or back at each reset.
+  task automatic status_core_reset(real fall, real rise);
+    #(fall - $realtime);
+    rst_n_r = 1'b0;
+    status_fall = $realtime;
+    status_rise = -1.0;
+    status_fresh_at_fall = status_fresh;
+    #(rise - $realtime);
+    rst_n_r = 1'b1;
+    status_rise = $realtime;
+    status_fresh = 1'b0;
+    history_restart(32'h0, 32'h0);
+    status_resets++;
+    if (status_resets % 2 == 1)
+      prm_queue.push_back(make_word({4{32'h5A5A_0003}}, 1'b0, 2'd3, -1, MARK_KIND));
+    else
+      pix_queue.push_back(make_word({4{32'hDEAD_0200}}, 1'b0, 2'd0, -1, MARK_OTHER));
+  endtask
+
+  task automatic wait_status_fresh();
+    while (!status_fresh) begin
+      if ($realtime > status_rise + 2.0 * FRESH_NS)
+        fail_now($sformatf("%s: no read without apb_pslverr %0.0f ns after the core reset",
+                           status_case_name(), 2.0 * FRESH_NS));
+      @(negedge pclk);
+    end
+  endtask
+
+  // Status transfers follow each other with a fixed period, and the first one
+  // after a core reset ends a fixed number of pclk edges after the rise. The
+  // first read without apb_pslverr gives that number to within one edge, so
+  // two resets with reads on edges of either parity fix it.
+  task automatic status_reset_cases();
+    int transfer_offset;
+    int low [2];
+    longint origin;
+    real fall;
+    real rise;
+    real ready;
+    int row_resets;
+    if (row_sat_pass(0) >= 0)
+      fail_now("the status cases need a row that clips nothing");
+    watchdog_cycles = cycle + (STATUS_CYCLES / ROWS_STRIDE + 1) * 80000 +
+                      (2 * STATUS_CYCLES + 2) * 1000;
+    history_on = 1'b1;
+    history_restart(32'h0, 32'd1);
+    status_fresh = 1'b1;
+    status_reading = 1'b1;
+    for (int index = 0; index < STATUS_CYCLES; index++) begin
+      entry_edges[index] = '0;
+      failed_cycle[index] = 1'b0;
+    end
+
+    // Calibration
+    for (int trial = 0; trial < 2; trial++) begin
+      status_case = -1;
+      plan_core_reset(pclk_edge($realtime) + 4, 0, fall, rise);
+      status_first_edge = pclk_edge_after(fall);
+      status_parity = int'((pclk_edge_after(rise) + trial) & 1);
+      status_core_reset(fall, rise);
+      wait_status_fresh();
+      low[trial] = int'(status_fresh_edge - pclk_edge_after(status_rise)) - 2;
+    end
+    if (low[1] == low[0] + 1 || low[1] == low[0] - 1)
+      transfer_offset = low[0] > low[1] ? low[0] : low[1];
+    else
+      fail_now($sformatf("first reads without apb_pslverr at pclk edges %0d and %0d after the core reset do not agree on one status transfer",
+                         low[0] + 3, low[1] + 3));
+    $display("status transfers: the first after a core reset at pclk edge %0d after the rise",
+             transfer_offset + 1);
+
+    // Cycle k counts from the third pclk edge after a transfer ends, where
+    // this RTL raises its next request, so k agrees with the numbering of the
+    // directed status sweep. A transfer takes six pclk cycles.
+    row_resets = 0;
+    for (int k = 0; k < STATUS_CYCLES; k++) begin
+      for (int half = 0; half < 2; half++) begin
+        if (k % ROWS_STRIDE == 0 && half == (k / ROWS_STRIDE) % 2) begin
+          expect_row(0);
+          clear_row_state(0);
+          queue_row(0);
+          wait (expected_row == 1);
+          row_resets++;
+        end
+        if (history_status[history_status.size() - 1] == 32'h0)
+          fail_now("STATUS is 0 before a status case");
+        ready = history_time[history_time.size() - 1] + SETTLE_NS;
+        if (ready < $realtime + 40.0)
+          ready = $realtime + 40.0;
+        origin = pclk_edge_after(status_rise) + transfer_offset + 3;
+        while (pclk_edge_time(origin) < ready)
+          origin += 6;
+        status_case = k;
+        status_half = half;
+        plan_core_reset(origin, k, fall, rise);
+        status_first_edge = pclk_edge_after(fall);
+        status_parity = int'((status_first_edge + half) & 1);
+        status_swap = k % 2 == 1;
+        if (trace)
+          $display("%s: rst_n falls %0.3f ns after pclk edge %0d and rises at %0.3f ns, STATUS %h ROWS %h",
+                   status_case_name(), fall - pclk_edge_time(origin), origin, rise,
+                   history_status[history_status.size() - 1],
+                   history_rows[history_rows.size() - 1]);
+        status_core_reset(fall, rise);
+        wait_status_fresh();
+        if (status_fresh_edge - pclk_edge_after(status_rise) - transfer_offset != 1 &&
+            status_fresh_edge - pclk_edge_after(status_rise) - transfer_offset != 2)
+          error($sformatf("%s: first read without apb_pslverr at pclk edge %0d after the core reset, the transfer expected at edge %0d",
+                          status_case_name(), status_fresh_edge - pclk_edge_after(status_rise) + 1,
+                          transfer_offset + 1));
+      end
+    end
+    wait_ns(100.0);
+    stop_status_reads();
+    history_on = 1'b0;
+
+    for (int k = 0; k < STATUS_CYCLES; k++)
+      for (int edge_after = 1; edge_after <= 4; edge_after++)
+        if (entry_edges[k][edge_after - 1] !== 1'b1)
+          error($sformatf("status case %0d: no read at pclk edge %0d after rst_n fell", k,
+                          edge_after));
+    $display("status cases: %0d clk cycles, %0d core resets with %0d after a row, %0d reads, %0d failed",
+             STATUS_CYCLES, 2 * STATUS_CYCLES, row_resets, status_reads, status_faults);
+    if (status_faults != 0) begin
+      string cycles;
+      cycles = "";
+      for (int k = 0; k < STATUS_CYCLES; k++)
+        if (failed_cycle[k])
+          cycles = {cycles, $sformatf(" %0d", k)};
+      $display("status cases with a failed read, by clk cycle:%s", cycles);
+    end
+  endtask
+
   // Tests
 
   task automatic test_workload();
@@ -984,14 +1357,48 @@ module tpe_bench #(
     end
   endtask
 
-  // Seed 2 also holds the sink for 3,000 cycles in row 0's normalization
-  // pass, which must keep row 1 from starting pass 1. With one tile in the
-  // shadow registers and one in the buffer, the last word of pass 1's tile 2
-  // can then only be taken after row 0's last token word.
+  // One case of a run that holds several
+  task automatic start_case(string name, int rows);
+    load_rows(name);
+    check_rows(rows);
+    for (int row = 0; row < MAX_ROWS; row++) begin
+      clear_row_state(row);
+      first_token_cycle[row] = 0;
+      last_token_cycle[row] = 0;
+    end
+    expect_row(0);
+    watched_cycle = 0;
+    second_watched_cycle = 0;
+    $display("case %s from cycle %0d", name, cycle);
+  endtask
+
+  function automatic void seed_streams(int value);
+    for (int stream = 0; stream < 3; stream++) begin
+      random_state[stream] = 32'h9E37_79B9 * (value + 1) + 32'h85EB_CA6B * (stream + 1);
+      burst_left[stream] = 0;
+    end
+  endfunction
+
+  // The stall patterns of seeds 1 and 2, each on its own two rows, with a
+  // core reset of the minimum length between them
   task automatic test_stalls();
+    case_name = "stalls1";
     load_cases(1'b1);
-    check_rows(2);
-    if (seed == 1) begin
+    stalls_setup(1);
+    bring_up();
+    stalls_rows(1);
+    apply_reset(CORE);
+    finish_reset();
+    stalls_setup(2);
+    stalls_rows(2);
+  endtask
+
+  // Pattern 1 has random gaps on all three streams, pattern 2 bursts
+  task automatic stalls_setup(int pattern);
+    seed = pattern;
+    seed_streams(pattern);
+    start_case($sformatf("stalls%0d", pattern), 2);
+    if (pattern == 1) begin
       set_stalls(PIX, 30, 0, 0, 0);
       set_stalls(PRM, 30, 20, 10, 60);
       set_stalls(TOK, 40, 0, 0, 0);
@@ -1000,20 +1407,28 @@ module tpe_bench #(
       set_stalls(PRM, 15, 10, 30, 120);
       set_stalls(TOK, 20, 5, 200, 1500);
     end
-    watchdog_cycles = 200000;
+    watchdog_cycles = cycle + 200000;
     watched_tag = (1 << 16) | ((96 + 2) << 3) | (NCOL - 1);
-    bring_up();
+  endtask
+
+  // Pattern 2 also holds the sink for 3,000 cycles in row 0's normalization
+  // pass, which must keep row 1 from starting pass 1. With one tile in the
+  // shadow registers and one in the buffer, the last word of pass 1's tile 2
+  // can then only be taken after row 0's last token word.
+  task automatic stalls_rows(int pattern);
     fork
       run_rows(0, 2);
-      if (seed != 1) begin
+      if (pattern != 1) begin
         wait (row_token_count[0] >= 10);
         sink_hold_left = 3000;
       end
     join
     finish_rows(2, 2);
-    if (seed != 1 && watched_cycle <= last_token_cycle[0])
+    if (pattern != 1 && watched_cycle <= last_token_cycle[0])
       error($sformatf("row 1 took pass 1 weights at cycle %0d, before row 0's last token at %0d",
                       watched_cycle, last_token_cycle[0]));
+    for (int stream = 0; stream < 3; stream++)
+      set_stalls(stream, 0, 0, 0, 0);
   endtask
 
   // The sink holds the last token words of row 0 across all of row 1. Four
@@ -1145,12 +1560,39 @@ module tpe_bench #(
     apb_expect(ADDR_STATUS, earlier | DRAIN_SAT);
   endtask
 
-  // One row. The model lists the values that clip, at most one in these cases.
-  task automatic test_drain_sat();
+  // Each case starts from a core reset of the minimum length. sat_reset ends
+  // in a long core reset of its own, so it comes last.
+  task automatic test_saturation();
+    string names [$];
+    names = '{"sat_shift_high", "sat_shift_low", "sat_round", "sat_add_high", "sat_add_low",
+              "sat_corner", "sat_reset"};
+    case_name = names[0];
     load_cases(1'b1);
-    check_rows(1);
-    watchdog_cycles = 90000;
     bring_up();
+    foreach (names[index]) begin
+      apply_reset(CORE);
+      finish_reset();
+      if (names[index] == "sat_reset")
+        sat_reset_case();
+      else
+        drain_sat_case(names[index]);
+    end
+  endtask
+
+  // One saturation case alone
+  task automatic test_saturation_case();
+    load_cases(1'b1);
+    bring_up();
+    if (test_name == "sat_reset")
+      sat_reset_case();
+    else
+      drain_sat_case(test_name);
+  endtask
+
+  // One row. The model lists the values that clip, at most one in these cases.
+  task automatic drain_sat_case(string name);
+    start_case(name, 1);
+    watchdog_cycles = cycle + 90000;
     fork
       run_rows(0, 1);
       if (row_sat_pass(0) >= 0)
@@ -1163,14 +1605,12 @@ module tpe_bench #(
   // bit, and a core reset in row 0's pass 1 clears it. The core reset is long
   // enough for reads of STATUS inside it. Row 1 then clips nothing, though
   // several of its values sit exactly at the INT16 limits.
-  task automatic test_sat_reset();
+  task automatic sat_reset_case();
     logic [31:0] data;
     logic slave_error;
     longint start;
-    load_cases(1'b1);
-    check_rows(2);
-    watchdog_cycles = 100000;
-    bring_up();
+    start_case("sat_reset", 2);
+    watchdog_cycles = cycle + 100000;
     configure_row(0);
     queue_norm(row_norm(0));
     queue_row(0);
@@ -1539,6 +1979,8 @@ module tpe_bench #(
     apb_expect(ADDR_SHIFT, row_shift(0));
     apb_expect(ADDR_EPS, row_eps(0));
     finish_rows(1, 1);
+
+    status_reset_cases();
   endtask
 
   task automatic test_apb_map();
@@ -1649,13 +2091,12 @@ module tpe_bench #(
     trace = $test$plusargs("trace");
     if (period_ns <= 0.0)
       fail_now("bad +period_ns");
-    case_name = test_name == "stalls" ? $sformatf("stalls%0d", seed) : test_name;
+    case_name = test_name;
     n_col = NCOL;
     n_pass = PASSES;
     n_pass_words = PASS_WORDS;
     n_norm = 48;
-    for (int stream = 0; stream < 3; stream++)
-      random_state[stream] = 32'h9E37_79B9 * (seed + 1) + 32'h85EB_CA6B * (stream + 1);
+    seed_streams(seed);
     pclk_phase = period_ns / 12.0 + 3.0 * period_ns;
     clk_half = period_ns / 2.0;
     $display("test=%s seed=%0d period_ns=%0.4f columns=%0d", test_name, seed, period_ns, NCOL);
@@ -1672,9 +2113,9 @@ module tpe_bench #(
       "single": test_single();
       "sink_hold": test_sink_hold();
       "reset_bypass": test_reset_bypass();
+      "saturation": test_saturation();
       "sat_shift_high", "sat_shift_low", "sat_round", "sat_add_high", "sat_add_low",
-      "sat_corner": test_drain_sat();
-      "sat_reset": test_sat_reset();
+      "sat_corner", "sat_reset": test_saturation_case();
       "dead_columns": test_dead_columns();
       default: fail_now({"unknown test ", test_name});
     endcase
