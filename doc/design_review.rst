@@ -5,7 +5,11 @@ The plan was reviewed against the requirements alone, by reading and
 arithmetic, before any design work. A second review of the plan followed
 (R2 below), and a third of the plan's 1200 MHz speed grade (SG below), with
 slacks projected from the sign-off output of release 1.3 by taking 104.2 ps off
-each. Each finding has a failing case, its severity, the fix or the
+each. A fourth covered the status crossing erratum of release 1.5 (ER below),
+read against the plan and the project at release 1.4; it traced the fix through
+``rst_n`` alone at each phase of the handshake, ``presetn`` alone, both resets,
+back-to-back minimum resets and the scan bypass, and found an allowed response
+in each, so its findings are in how the fix is proved, signed off and run in CI. Each finding has a failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. Bench runs are named by
 their plusargs (see ``tests/README.rst``).
 
@@ -198,3 +202,50 @@ their plusargs (see ``tests/README.rst``).
      - The grade's synthesis at 833.3 ps shortens the logic behind those port
        registers; the SDC writes 833.3 ps.
      - The port rows of the grade's path table, and the sdc check
+   * - ER-1
+     - The defect shows only when ``rst_n`` falls in clk cycles 10 to 27 of a
+       64-cycle status transfer at 937.5 ps (11 to 31 of 73 at 833.3 ps) and
+       the read is sampled at the second or third ``pclk`` edge after. No port
+       shows the request, so a bench reset at a fixed time passes on the faulty
+       RTL.
+     - High
+     - The bench takes its mark at the ports (the first STATUS read without
+       ``apb_pslverr`` after a reset) and steps the fall through every clk
+       cycle of one status period (73), with a read at each of the first four
+       ``pclk`` edges after it.
+     - ``test=reset_sweep``, seen to fail on the RTL of 1.4 at both clocks and
+       to pass on 1.5 (``runs/r18_release_1_5.rst``)
+   * - ER-2
+     - The bench lists twelve runs, the cap. Folding the stall seeds frees one
+       place and the saturation run takes it, so a separate status reset run
+       would be the thirteenth.
+     - High
+     - The status reset cases go into ``test=reset_sweep``.
+     - The design and bench checks of both sign-off configurations at the
+       release
+   * - ER-3
+     - ``tpe_1200`` holds a ``[frozen]`` table against the block of record, and
+       included files cannot override one another, so a change configuration
+       that includes it cannot hold the change to its base.
+     - Medium-high
+     - The grade's common entries are in ``signoff/tpe_1200_common.toml``,
+       which has no ``[frozen]`` table. ``tpe_1200`` and ``tpe_1200_eco``
+       include it, and ``tpe_1200_eco`` holds ports, placement, base layers,
+       pins, pin order and outline to the grade base's final DEF.
+     - SIGNOFF PASS of ``tpe_1200_eco`` under ``--release``
+   * - ER-4
+     - Cutting the parameter input's six-bit pass count to the one bit that is
+       read changes the function at N = 5, where 39 passes make bit 0 no
+       toggle, and the N = 5 runs check one row only.
+     - Medium
+     - No clean-up. The ``[[retimed]]`` entry and its reason stay.
+     - The runs at N = 3, 5 and 6 as before
+   * - ER-5
+     - CI took 18 to 21 minutes, and the full sweep adds about two minutes on
+       two cores.
+     - Medium
+     - CI runs a reduced sweep (the minimum reset length, two slots and one
+       ``pclk`` phase at each clock, 274 cases) and its bad input. ``make
+       signoff`` and ``make release`` run the full 13,152 cases.
+     - The CI step times in the README, and the full sweep's verdict in the
+       release record

@@ -32,8 +32,9 @@ four-state: check-netlist-given
 
 # The bench of sign-off on the RTL, with the drain SRAM access assertion bound into tpe_drain.
 # Sign-off refuses a bench that binds into the design, so this check runs apart from it, on
-# the files and runs that design.json gives the sign-off bench, and the runs of the extra
-# benches of signoff/tpe.toml that share its top.
+# the files and runs that design.json gives the sign-off bench, and the runs of any extra
+# bench of the level's configuration that shares its top (none since the saturation runs joined
+# the twelve).
 DRAIN_ACCESS_DIR    := $(CHECK_DIR)/drain_access
 DRAIN_ACCESS_MODELS := tb/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_L.sv
 DRAIN_ACCESS_BIND   := tb/tpe_drain_access.sv
