@@ -358,9 +358,10 @@ respin:
 	mkdir -p $(RESPIN_SOURCE)
 	git archive HEAD | tar -x -C $(RESPIN_SOURCE)
 	git rev-parse HEAD > $(RESPIN_SOURCE)/.commit
-	$(if $(filter 1200,$(GRADE)),test -s build/tpe/final.def \
-		|| { echo "respin refused: build/tpe/final.def, the block of record, is missing"; exit 1; }; \
-		mkdir -p $(RESPIN_SOURCE)/build/tpe; cp build/tpe/final.def $(RESPIN_SOURCE)/build/tpe/final.def)
+	if [ "$(GRADE)" = 1200 ]; then \
+		test -s build/tpe/final.def || { echo "respin refused: no final DEF of the block of record in build/tpe"; exit 1; }; \
+		mkdir -p $(RESPIN_SOURCE)/build/tpe; cp build/tpe/final.def $(RESPIN_SOURCE)/build/tpe/final.def; \
+	fi
 	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES $(MAKE) --no-print-directory -C $(RESPIN_SOURCE) \
 		respin-signoff GRADE=$(GRADE) THREADS=$(THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS) 2>&1 \
 		| tee $(RESPIN_SOURCE)/../respin.log
