@@ -31,19 +31,35 @@ tpe_1200,setup_slack_ns,0.043417
 tpe_1200,synth_cells,43239
 tpe_1200,timed_endpoints,46498
 tpe_1200,wire_length_um,329339
+tpe_1200_eco,bench_row_cycles,65857
+tpe_1200_eco,bench_row_cycles_limit,65859
+tpe_1200_eco,cell_area_um2,8004.16
+tpe_1200_eco,core_area_um2,35709.7
+tpe_1200_eco,core_aspect,5
+tpe_1200_eco,die_area_um2,36809.6
+tpe_1200_eco,excepted_endpoints,1398
+tpe_1200_eco,exceptions,10
+tpe_1200_eco,hold_slack_ns,0.010645
+tpe_1200_eco,max_delays_ns,0.8333
+tpe_1200_eco,period_ns,0.8333
+tpe_1200_eco,power_mw,56.5999
+tpe_1200_eco,setup_slack_ns,0.043417
+tpe_1200_eco,synth_cells,43426
+tpe_1200_eco,timed_endpoints,46498
+tpe_1200_eco,wire_length_um,329343
 tpe_eco,bench_row_cycles,65857
 tpe_eco,bench_row_cycles_limit,65859
 tpe_eco,cell_area_um2,8072.89
 tpe_eco,core_area_um2,35709.7
 tpe_eco,core_aspect,5
 tpe_eco,die_area_um2,36809.6
-tpe_eco,excepted_endpoints,1390
+tpe_eco,excepted_endpoints,1404
 tpe_eco,exceptions,10
 tpe_eco,hold_slack_ns,0.012138
 tpe_eco,max_delays_ns,0.9375
 tpe_eco,period_ns,0.9375
-tpe_eco,power_mw,52.6222
+tpe_eco,power_mw,52.6223
 tpe_eco,setup_slack_ns,0.056958
-tpe_eco,synth_cells,45151
-tpe_eco,timed_endpoints,46589
-tpe_eco,wire_length_um,343932
+tpe_eco,synth_cells,45159
+tpe_eco,timed_endpoints,46590
+tpe_eco,wire_length_um,343971
