@@ -53,6 +53,19 @@ release-model-compare: model-compare
 
 release-scan-chains: $(SCAN_CHAIN_VIEW) views-cases
 
+# The changed block of 1.5 is the tape-out database of its part: its final DEF and netlist must be the
+# ones whose digests were recorded beside those of its base
+ifeq ($(GRADE),1200)
+RELEASE_BLOCK_RECORD := eco/grade_1_5.sha256
+else
+RELEASE_BLOCK_RECORD := eco/block_1_5.sha256
+endif
+
+.PHONY: release-block-record
+release-block-record:
+	$(PYTHON) scripts/eco_base.py check --base $(BUILD_DIR) --record $(RELEASE_BLOCK_RECORD)
+
+# The layers and wires that the change touched, against the base
 .PHONY: release-eco-record
 release-eco-record: eco-masks eco-wires
 
@@ -63,7 +76,7 @@ release-eco-record: eco-masks eco-wires
 RELEASE_BUILD_TARGETS := metal-eco
 RELEASE_CONFIG        := $(ECO_SIGNOFF)
 RELEASE_CHECKS        := measure-built scan-flush four-state check-floorplan-built drain-access capture-timing \
-	release-model-compare release-scan-chains release-eco-record eco-paths cdc-status
+	release-model-compare release-scan-chains release-eco-record eco-paths cdc-status release-block-record
 RELEASE_NETLIST_STEPS := scan-flush four-state
 RELEASE_VERDICTS := ^(SIGNOFF |slice distance:|SLVT share:|utilisation:|spare check:|clock tree at|scan flush|four-state check|check_floorplan:|scan chains:|drain SRAM access:|capture timing: (slow|fast) PASS|[0-9]+ differences over|eco (base|patch|change|masks|wires):|eco trial [^ ]+:|eco paths:|spare eco:|masks to order:|cdc status:|clk [0-9.]+ ns, pclk phase)
 
