@@ -242,30 +242,34 @@ which is 48 ``clk`` cycles on the 1200 MHz grade.
 Status reads at the start of a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Both parts have a defect in the status crossing, found by the core reset sweep
-of ``tests/cdc_status`` (``make cdc-status``). When ``rst_n`` falls 10 ns to
-about 27 ns after a status request (clk cycles 10 to 27 of a transfer at
-937.5 ps, 11 to 31 at 833.3 ps), a STATUS or ROWS read whose setup phase is
-sampled at the second or third rising ``pclk`` edge after the fall returns 0
-with ``apb_pslverr`` low, where :doc:`interface` gives 0 with ``apb_pslverr``
-high for a core in reset. The core reset clears the core's acknowledge while
-the request is still up, so the held status loads its reset values and the
-acknowledge already in the APB synchronizer hands them over as valid, one or
-two edges before the reset reaches the APB side. Every other read around the
-reset behaves as specified, and the first read without ``apb_pslverr`` after
-the reset always holds fresh status. In the sweep 2,553 of 13,152 cases hit
-the window, at both clock periods, for every reset length swept.
+Parts of releases 1.0 to 1.4 have a defect in the status crossing, found by
+the core reset sweep of ``tests/cdc_status`` (``make cdc-status``). When
+``rst_n`` falls 10 ns to about 27 ns after a status request (clk cycles 10 to 27
+of a transfer at 937.5 ps, 11 to 31 at 833.3 ps), a STATUS or ROWS read whose
+setup phase is sampled at the second or third rising ``pclk`` edge after the
+fall returns 0 with ``apb_pslverr`` low, which :doc:`interface` does not allow.
+The core reset clears the core's acknowledge while the request is still up, so
+the held status loads its reset values and the acknowledge already in the APB
+synchronizer hands them over as valid, one or two edges before the reset
+reaches the APB side. Every other read around the reset behaves as specified,
+and the first read without ``apb_pslverr`` after the reset always holds fresh
+status. In the sweep 2,553 of 13,152 cases hit the window, at both clock
+periods, for every reset length swept.
 
-Software avoids it as follows. Software that drives ``rst_n`` itself holds it
-low until a CFG_STATUS read returns CORE_RESET = 1, and reads neither STATUS
-nor ROWS in between. Where a core reset can come without software knowing, a
-STATUS read without ``apb_pslverr`` that clears a sticky bit, or a ROWS read
-lower than the read before it (other than by wrapping), is taken as the sign of
-a core reset and not as a value, and the register is read again until a read
-without ``apb_pslverr`` returns. The wrong zero comes only within the first
-three ``pclk`` edges of a reset, so that read is fresh. The fix, loading the
-held status only outside the core reset, passes the same sweep on a copy of
-the RTL, and is left to a later change of the RTL.
+On parts of 1.0 to 1.4, software avoids it as follows. Software that drives
+``rst_n`` itself holds it low until a CFG_STATUS read returns CORE_RESET = 1,
+and reads neither STATUS nor ROWS in between. Where a core reset can come
+without software knowing, a STATUS read without ``apb_pslverr`` that clears a
+sticky bit, or a ROWS read lower than the read before it (other than by
+wrapping), is taken as the sign of a core reset and not as a value, and the
+register is read again until a read without ``apb_pslverr`` returns. The wrong
+zero comes only within the first three ``pclk`` edges of a reset, so that read
+is fresh.
+
+Release 1.5 fixes the defect on both parts, in metal and vias alone: the held
+status loads only outside the core reset, the full sweep passes, and no
+software rule is needed. A 1.5 part can be told from an earlier one only by its
+release, since ID and GEOMETRY did not change.
 
 At sign-off the worst hold slack inside the block is +12.1 ps at FF. Flat
 timing of the chip can read hold inside a block a few picoseconds worse than
