@@ -41,10 +41,13 @@ $(eval $(call layout_stage,2_1_floorplan,$(call stage_files,2_1_floorplan) $(FLO
 # Outline, SRAMs, regions and pins of the base of release 1.2, which the 1200 MHz grade keeps so that
 # it drops into the same slot: the base's own plan, from make eco-base-build, with a line that says so
 .PHONY: frozen-plan
-frozen-plan: eco-base-build
+PLAN_BASE_SOURCE := build/base_1_2/src
+frozen-plan:
+	$(MAKE) --no-print-directory eco-base-build GRADE=1066 ECO_RELEASE=464c9ce ECO_BASE_SOURCE=$(PLAN_BASE_SOURCE) \
+		ECO_BASE=$(PLAN_BASE_SOURCE)/build/tpe ECO_BASE_TARGETS="gds views" ECO_RECORD=eco/base.sha256
 	$(PYTHON) -c 'import json, sys; plan = json.load(open(sys.argv[1])); \
-		note = "make frozen-plan: the plan that flow/floorplan.py of $(ECO_RELEASE) made for the base of release 1.2, whose outline, SRAMs and pins every part keeps"; \
-		print(json.dumps(dict({"generated_by": note}, **plan), indent=1))' $(ECO_BASE)/floorplan/plan.json > flow/plan_release_1_2.json
+		note = "make frozen-plan: the plan that flow/floorplan.py of 464c9ce made for the base of release 1.2, whose outline, SRAMs and pins every part keeps"; \
+		print(json.dumps(dict({"generated_by": note}, **plan), indent=1))' $(PLAN_BASE_SOURCE)/build/tpe/floorplan/plan.json > flow/plan_release_1_2.json
 $(eval $(call layout_stage,2_2_pdn,$(call stage_files,2_2_pdn),flow/pdn.tcl,$(FLOORPLAN_DB) $(FLOORPLAN_PLAN)))
 $(eval $(call layout_stage,2_3_scan,$(call stage_files,2_3_scan),flow/scan_swap.tcl,$(PDN_DB)))
 $(eval $(call layout_stage,3_1_slices,$(call stage_files,3_1_slices) $(SLICE_SLOTS),\

@@ -322,7 +322,7 @@ endef
 # metal: the 1066.7 MHz part under signoff/tpe_eco.toml and the 1200 MHz grade under
 # signoff/tpe_1200_eco.toml. make signoff runs both, and fails if either fails.
 SIGNOFF_BUILD  := metal-eco
-SIGNOFF_CONFIG := $(ECO_SIGNOFF)
+SIGNOFF_CONFIG  = $(ECO_SIGNOFF)
 
 .PHONY: signoff-part
 signoff-part: $(SIGNOFF_BUILD)

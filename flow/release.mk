@@ -74,7 +74,7 @@ release-eco-record: eco-masks eco-wires
 # Each part is its released base with the change of rtl/ in metal: the 1066.7 MHz part on the block
 # of record of 1.3, the 1200 MHz grade on the grade base of 1.4.
 RELEASE_BUILD_TARGETS := metal-eco
-RELEASE_CONFIG        := $(ECO_SIGNOFF)
+RELEASE_CONFIG         = $(ECO_SIGNOFF)
 RELEASE_CHECKS        := measure-built scan-flush four-state check-floorplan-built drain-access capture-timing \
 	release-model-compare release-scan-chains release-eco-record eco-paths cdc-status release-block-record
 RELEASE_NETLIST_STEPS := scan-flush four-state
