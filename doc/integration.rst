@@ -14,8 +14,10 @@ Parts
 The block comes in two parts for the same slot. They share the RTL, the
 outline, the pins and pin order, the SRAMs and the port budgets, so one LEF
 footprint serves both, and the chip picks the part by the clock of its NPU
-fabric. The figures are those of the release run of release 1.4
-(972cd8e, ``runs/r17_release_1_4.rst``).
+fabric. The figures are those of the release run of release 1.5
+(8f0f18a, ``runs/r18_release_1_5.rst``). Both parts of 1.5 are their bases of
+1.4 with the status crossing fix made in metal, so every figure below equals
+that of 1.4 within the record's rounding.
 
 .. list-table::
    :header-rows: 1
@@ -28,14 +30,15 @@ fabric. The figures are those of the release run of release 1.4
      - 937.5 ps, 43 ``clk`` and 4 ``pclk`` cycles
      - 833.3 ps, 48 ``clk`` cycles (4 ``pclk`` cycles)
    * - Block
-     - block of record of release 1.3: the 1.2 base with STATUS[4] in metal
-     - new base, built from the same RTL
+     - block of record of release 1.3 (the 1.2 base with STATUS[4] in metal)
+       with the status fix in metal
+     - grade base of release 1.4 with the status fix in metal
    * - Views
-     - ``build/tpe/`` (``make metal-eco views``)
-     - ``build/tpe_1200/`` (``make GRADE=1200 views``)
+     - ``build/tpe/`` (``make metal-eco``)
+     - ``build/tpe_1200/`` (``make GRADE=1200 metal-eco``)
    * - Sign-off configuration
      - ``signoff/tpe_eco.toml``
-     - ``signoff/tpe_1200.toml``
+     - ``signoff/tpe_1200_eco.toml``
    * - Setup in func at SS, hold at SS / FF
      - +57.0 ps, +30.3 / +12.1 ps
      - +43.4 ps, +27.1 / +10.6 ps
@@ -58,8 +61,8 @@ fabric. The figures are those of the release run of release 1.4
      - 61.74 us
      - 54.88 us
    * - Spares free for a metal-only change
-     - 415 (digests of the base in ``eco/base.sha256``)
-     - 529 (``eco/base_1200.sha256``)
+     - 413 (digests of the block in ``eco/block_1_5.sha256``)
+     - 527 (``eco/grade_1_5.sha256``)
 
 The sections below give the 1066.7 MHz part's figures where they name a
 release run of release 1.3. The grade's clock tree is built the same way, with
@@ -71,9 +74,9 @@ and reference arrivals, so a file of one part must not be used for the other.
 Views
 -----
 
-The block of record is the base of release 1.2 with the change of release 1.3
-made in metal and vias alone. ``make metal-eco`` builds it and every view from
-a clean checkout, and ``make signoff`` also runs the sign-off command and our
+The block of record is the base of release 1.2 with the changes of releases
+1.3 and 1.5 made in metal and vias alone. ``make metal-eco`` builds it and
+every view from a clean checkout, and ``make signoff`` also runs the sign-off command and our
 checks on them. All paths are under ``build/tpe/``.
 
 The block is timed in two ways. Its own timing, flat or alone, uses the
@@ -749,15 +752,27 @@ the farthest row site from a free spare flop is now 38.0 um, against 23.3 um
 from any spare flop in the base, since the change used every flop of the
 clusters around the drain. The run record is ``runs/r15_drain_sat_eco.rst``.
 
-``make metal-eco`` builds the block of record. It rebuilds the base from the
-sources of commit 464c9ce in ``build/base/src`` and checks it against the
-digests recorded at that release (``eco/base.sha256``), takes the change as
-the difference between the base's RTL and ``rtl/``, synthesizes ``rtl/``,
+Release 1.5 is a second such change, on both parts. The held status of the
+status crossing loads only outside the core's reset (:doc:`plan`, section
+"Status crossing erratum"). A NAND2 and an inverter drive a new enable for the
+three clock gates of the held bits, and on the block of record also the select
+of the STATUS[4] hold logic of 1.3. On the block of record the change needs
+new masks for M2 to M6 and V1 to V5, on the grade for M2 to M4 and V1 to V3,
+and no base layer differs. 413 spares are left on the block of record (79
+flip-flops), 527 on the grade.
+
+``make metal-eco`` builds the block of record. It rebuilds its base, the block
+of record of 1.3, from the sources of commit 972cd8e in ``build/base/src``
+(which in turn rebuild the base of 1.2 from 464c9ce) and checks it against the
+digests recorded at that release (``eco/block_1_3.sha256``), takes the change
+as the difference between the base's RTL and ``rtl/``, synthesizes ``rtl/``,
 maps the logic that differs onto the nearest free spares, rewires them on the
 base database, routes only the nets that it touched and writes the database,
-netlist, GDS, SPEF and views under ``build/tpe``. ``signoff/tpe_eco.toml``
-signs the result off against the base, with the base layers, placement, pins
-and outline frozen. The trial change of release 1.2 (``tests/eco/``) stays as
+netlist, GDS, SPEF and views under ``build/tpe``. ``make GRADE=1200
+metal-eco`` does the same for the grade on the grade base of 1.4
+(``eco/base_1200.sha256``) into ``build/tpe_1200``. ``signoff/tpe_eco.toml``
+and ``signoff/tpe_1200_eco.toml`` sign each result off against its base, with
+the base layers, placement, pins and outline frozen. The trial change of release 1.2 (``tests/eco/``) stays as
 data.
 
 Power

@@ -420,7 +420,9 @@ used and the farthest row site from a free spare flip-flop.
 Release 1.3 built STATUS[4] from 114 spares around the drain, ``u_cdc`` and
 ``u_apb``, its 15 flip-flops among them, so the next change near the drain
 has fewer spares at hand: the farthest row site from a free spare flip-flop
-is 38.0 um there.
+is 38.0 um there. Release 1.5 took two more, a NAND2 in ``c33`` and an
+inverter in ``c34``, for the status fix, and on the grade a NAND2 and a fast
+inverter in ``c48``.
 
 Sizes and margins
 -----------------
@@ -665,8 +667,8 @@ well. The change adds no flip-flop.
 RTL freeze
 ----------
 
-The RTL was frozen at commit 65d02c5, at N = 4. Since then two changes went
-in, each with the same cycle counts. For release 1.1, each SRAM got a clock
+The RTL was frozen at commit 65d02c5, at N = 4. The changes since then keep
+the same cycle counts. For release 1.1, each SRAM got a clock
 gate of its own in ``tpe_sram`` (ef6bcb5), called for by the power table of
 release 1.0 (``runs/r13_area_power.rst``). For release 1.2, the data registers
 of the normalization stages in ``tpe_norm`` load only when the stage before
@@ -675,7 +677,10 @@ same record, with a property check that the change alters no output
 (``tests/README.rst``). For release 1.3, the drain reports a clipped value in
 STATUS[4] (DRAIN_SAT), which ``tpe_cdc`` keeps with the other sticky bits and
 sends with them (``tpe_drain``, ``tpe_cdc``, ``tpe_apb``). It is built on the
-base of release 1.2 from its spare cells, in metal and vias alone. Coverage of the bench at the freeze was 100% of lines and
+base of release 1.2 from its spare cells, in metal and vias alone. For release
+1.5, the held status in ``tpe_cdc`` loads only outside the core's reset,
+called for by the core reset sweep (section "Status crossing erratum"), and is
+made in metal on both parts. Coverage of the bench at the freeze was 100% of lines and
 99.75% of branches, against 90% for both. From the freeze on, a change to ``rtl/`` needs a reason from a
 report, a review finding or a failing test, named in its commit, and the
 coverage check runs in every CI run.

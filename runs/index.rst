@@ -265,3 +265,47 @@ SRAMs excluded. Records are in this folder.
      - 0
      - 8,073
      - :doc:`r17_release_1_4`
+   * - r18
+     - 1.5 (b051370), block of record of 1.3 with the status fix in metal
+     - SIGNOFF PASS tpe_eco (record run, then the release)
+     - 49,795
+     - +57.0
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 8,073
+     - :doc:`r18_release_1_5`
+   * - r18
+     - 1.5 (b051370), grade base of 1.4 with the status fix in metal
+     - SIGNOFF PASS tpe_1200_eco (record run, then the release)
+     - 48,310
+     - +43.4
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 8,004
+     - :doc:`r18_release_1_5`
+   * - r18
+     - 1.5 (8f11689), all-layer respin of the 1066.7 MHz part
+     - sign-off, FAIL (hold at FF 0.15 ps short, clock spread 52.2 ps)
+     - 48,885
+     - +51.6
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 7,990
+     - :doc:`r18_release_1_5`
+   * - r18
+     - 1.5 (8f11689), all-layer respin of the grade
+     - sign-off, FAIL (clock spread 56.6 ps, record)
+     - 48,707
+     - +40.4
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 7,995
+     - :doc:`r18_release_1_5`
