@@ -164,6 +164,65 @@ grew by the multiplexers that replace the three clock gates in a synthesis of
 the new RTL; the layout does not carry them. The equivalence check of each
 sign-off proved the changed netlist equal to the new RTL.
 
+Release run
+-----------
+
+``make release SIGNOFF_JOBS=8`` on a clean clone of 8f0f18a beside the
+project, with empty build folders, at the make file's four layout threads,
+while the two respins ran. Both parts passed. A first attempt on 4d103e7 stopped at the 1066.7 MHz
+part's sign-off step, which was started with no configuration, since
+``flow/release.mk`` read the part's configuration before ``flow/eco.mk`` set
+it; 8f0f18a reads it at run time. From the release reports::
+
+    tpe release, part 1066 (tpe)
+    commit: 8f0f18a5c65f67c92a81fa6616546285cd4e72db, work tree clean at the start and at the end
+    wall time: 1:01:08 (m:ss or h:mm:ss)
+    peak memory: 9972 MB
+      release-build: passed in 1063 s
+          eco base: PASS
+          eco patch: PASS
+          spare eco: 2 nets created, 9 pins connected, 7 nets routed again
+      release-signoff: passed in 2211 s
+          SIGNOFF PASS tpe_eco: 31 passed; not applicable: antenna, rebuilt, levels
+      measure-built, scan-flush, four-state, check-floorplan-built,
+      drain-access (12 of 12 runs), capture-timing, release-model-compare
+      (0 differences over 1 ps), release-scan-chains: passed
+      release-eco-record: masks to order: M2 M3 M4 M5 M6 V1 V2 V3 V4 V5
+      eco-paths: corner slow setup 290.7 hold 163.9 ps; corner fast setup 594.4 hold 82.3 ps
+      cdc-status: 13,152 cases, cdc status: PASS
+      release-block-record: eco base: PASS
+    RELEASE PASS
+
+::
+
+    tpe release, part 1200 (tpe_1200)
+    commit: 8f0f18a5c65f67c92a81fa6616546285cd4e72db, work tree clean at the start and at the end
+    wall time: 50:50.22 (m:ss or h:mm:ss)
+    peak memory: 9951 MB
+      release-build: passed in 687 s
+          eco base: PASS
+          eco patch: PASS
+          spare eco: 2 nets created, 8 pins connected, 6 nets routed again
+      release-signoff: passed in 1956 s
+          SIGNOFF PASS tpe_1200_eco: 31 passed; not applicable: antenna, rebuilt, levels
+      measure-built, scan-flush, four-state, check-floorplan-built,
+      drain-access (12 of 12 runs), capture-timing, release-model-compare
+      (0 differences over 1 ps), release-scan-chains: passed
+      release-eco-record: masks to order: M2 M3 M4 V1 V2 V3
+      eco-paths: corner slow setup 432.5 hold 122.0 ps; corner fast setup 597.3 hold 61.6 ps
+      cdc-status: 13,152 cases, cdc status: PASS
+      release-block-record: eco base: PASS
+    RELEASE PASS
+
+The whole run took 1 h 52 min 1 s. The grade's router count (6 nets) leaves
+out the pins that moved on a net without a wire of their own; ``make
+eco-wires`` compares the DEFs and finds 7 nets changed, as on the block of
+record. The clock figures of ``make measure`` equal those of the bases: ``clk``
+insertion at SS 323.3 ps with a 33.7 ps spread on the block of record, 327.6 ps
+and 36.7 ps on the grade.
+
+The sign-off figures of the release equal those of the record runs above.
+
 Respin
 ------
 
