@@ -22,7 +22,7 @@ $(error GRADE is $(GRADE), neither 1066 nor 1200)
 endif
 
 BUILD_DIR := build/$(LEVEL)
-# The level's sign-off configuration, whose extra bench runs our RTL checks take too
+# The level's sign-off configuration, whose bench runs our RTL checks take too
 LEVEL_CONFIG := signoff/$(LEVEL).toml
 LOG_DIR   := $(BUILD_DIR)/logs
 STAMP_DIR := $(BUILD_DIR)/stamps
