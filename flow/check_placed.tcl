@@ -4,7 +4,7 @@ source [expr {[info exists ::env(PNR_SETTINGS)] ? $::env(PNR_SETTINGS) : "flow/s
 set report_file $::env(CHECK_REPORT)
 set faults {}
 
-foreach lib $slow_libs {
+foreach lib $placement_libs {
   read_liberty $lib
 }
 read_db $::env(CHECK_DB)

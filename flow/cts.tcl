@@ -350,15 +350,21 @@ estimate_parasitics -placement
 set gate_sizes [dict create]
 set gates_buffered 0
 foreach inst $gates {
+  # The gates that are raised after the tree must drive their registers themselves
+  set bound $cts_gate_slew
+  set first [lindex [get_pins -of_objects [get_nets -of_objects [get_pins [$inst getName]/GCLK]] -filter "direction == input"] 0]
+  if {[info exists cts_raised_gate_slew] && $first ne "" && [regexp $cts_raised_gate_registers [get_full_name $first]]} {
+    set bound $cts_raised_gate_slew
+  }
   foreach cell $cts_gate_cells {
     $inst swapMaster [$db findMaster $cell]
     set slew [gate_slew $inst]
-    if {$slew <= $cts_gate_slew} {
+    if {$slew <= $bound} {
       break
     }
   }
   dict incr gate_sizes $cell
-  if {$slew > $cts_gate_slew} {
+  if {$slew > $bound} {
     unset_dont_touch [get_nets -of_objects [get_pins [$inst getName]/GCLK]]
     incr gates_buffered
   }
@@ -462,6 +468,162 @@ if {[info exists cts_raised_leaf_registers] && $cts_raised_leaf_registers ne ""}
 }
 puts "port register leaves raised one level: $leaves_raised, parent buffers left without loads removed: $parents_removed"
 
+# Spread of clk
+# Our clock check holds every clk sink, SRAM clock pins included, within cts_skew_limit at SS on the
+# routed block. The raised weight gates are the earliest sinks by design, and the latest are registers
+# behind the slowest gates and leaf buffers; which ones these are changes with every placement, so the
+# tree is trimmed where it stands: while the spread by the placement estimate is over
+# cts_spread_target, the leaf buffers that drive the latest sinks, or their gates where the buffer is
+# at its largest, go up a size, and the raised gates and leaf buffers that drive the earliest go down
+# one, a raised gate only while the edge at its registers stays within cts_raised_gate_slew_max. A
+# larger gate loads its leaf more, and on the first trial the gates taken up came out later. On the
+# first builds of 1.6 the estimate read up to 6 ps over the routed block's spread.
+proc clock_driver {pin} {
+  global block
+  set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    return ""
+  }
+  return [$block findInst [get_full_name [get_cells -of_objects $drivers]]]
+}
+
+proc next_size {sizes master step} {
+  set index [lsearch -exact $sizes $master]
+  if {$index < 0} {
+    return ""
+  }
+  incr index $step
+  if {$index < 0 || $index >= [llength $sizes]} {
+    return ""
+  }
+  return [lindex $sizes $index]
+}
+
+# The cells whose size sets the arrival at a late sink: for a gate, its leaf buffer, the gate, and the
+# buffer ahead of the leaf buffer; for a leaf buffer, itself and the buffer ahead of it. Trunk cells
+# stay as they are.
+proc clock_up {inst} {
+  set pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+  set driver [[[$inst findITerm $pin] getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set up [$driver getInst]
+  if {![string match BUF* [[$up getMaster] getName]] || [string match clk_trunk_* [$up getName]]} {
+    return ""
+  }
+  return $up
+}
+
+proc late_path {driver} {
+  set first [clock_up $driver]
+  set second [expr {$first eq "" ? "" : [clock_up $first]}]
+  if {[string match ICG* [[$driver getMaster] getName]]} {
+    set cells [list $first $driver $second]
+  } else {
+    set cells [list $driver $first]
+  }
+  return [lsearch -all -inline -not -exact $cells ""]
+}
+
+if {[info exists cts_spread_target]} {
+  set ::clock_tree_built 1
+  read_sdc $::env(FUNC_SDC)
+  free_test_controls
+  set trim_rounds 0
+  set trim_swaps 0
+  while 1 {
+    estimate_parasitics -placement
+    set arrivals {}
+    foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+      lappend arrivals [list [get_property $pin arrival_max_rise] $pin]
+    }
+    set arrivals [lsort -real -index 0 $arrivals]
+    set earliest [lindex $arrivals 0 0]
+    set latest [lindex $arrivals end 0]
+    set spread [expr {$latest - $earliest}]
+    puts [format "clock spread trim %d: %.1f ps by the estimate (%.1f to %.1f), target %.1f" \
+      $trim_rounds $spread $earliest $latest $cts_spread_target]
+    foreach {label item} [list earliest [lindex $arrivals 0] latest [lindex $arrivals end]] {
+      lassign $item arrival pin
+      set driver [clock_driver $pin]
+      puts [format "  %s %.1f ps %s, driven by %s" $label $arrival [get_full_name $pin] \
+        [expr {$driver eq "" ? "no single cell" : "[$driver getName] ([[$driver getMaster] getName])"}]]
+    }
+    if {$spread <= $cts_spread_target || $trim_rounds >= $cts_spread_rounds} {
+      break
+    }
+    incr trim_rounds
+    set centre [expr {($earliest + $latest) / 2.0}]
+    set swaps {}
+    foreach item $arrivals {
+      lassign $item arrival pin
+      if {$arrival >= $centre - $cts_spread_target / 2.0 && $arrival <= $centre + $cts_spread_target / 2.0} {
+        continue
+      }
+      set driver [clock_driver $pin]
+      if {$driver eq "" || [dict exists $swaps $driver] || [dict exists $sram_gates $driver]} {
+        continue
+      }
+      set master [[$driver getMaster] getName]
+      if {$arrival > $centre} {
+        # A larger gate loads its leaf more and came out later: the leaf buffer goes up first, then
+        # the gate, then the buffer ahead of the leaf buffer
+        # A sink whose path already has a cell going up this round waits for the next
+        set chosen ""
+        set path [late_path $driver]
+        if {[llength [lmap cell $path {expr {[dict exists $swaps $cell] ? $cell : [continue]}}]]} {
+          continue
+        }
+        foreach cell $path {
+          set cell_master [[$cell getMaster] getName]
+          set sizes [expr {[string match ICG* $cell_master] ? $cts_gate_cells : $cts_trim_buffer_cells}]
+          if {[next_size $sizes $cell_master 1] ne ""} {
+            set chosen $cell
+            break
+          }
+        }
+        if {$chosen eq ""} {
+          continue
+        }
+        set driver $chosen
+        set master [[$driver getMaster] getName]
+      }
+      set sizes [expr {[string match ICG* $master] ? $cts_gate_cells : $cts_trim_buffer_cells}]
+      if {![string match ICG* $master] && ![string match BUF* $master]} {
+        continue
+      }
+      if {$arrival > $centre} {
+        set next [next_size $sizes $master 1]
+      } else {
+        set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+        if {[string match ICG* $master] && ![regexp $cts_raised_gate_registers [get_full_name [lindex $loads 0]]]} {
+          continue
+        }
+        set next [next_size $sizes $master -1]
+      }
+      if {$next ne ""} {
+        dict set swaps $driver [list $master $next]
+      }
+    }
+    if {[dict size $swaps] == 0} {
+      break
+    }
+    dict for {driver change} $swaps {
+      lassign $change master next
+      $driver swapMaster [$db findMaster $next]
+      if {[string match ICG* $next] && [lsearch -exact $cts_gate_cells $next] < [lsearch -exact $cts_gate_cells $master]} {
+        if {[gate_slew $driver] > $cts_raised_gate_slew_max} {
+          $driver swapMaster [$db findMaster $master]
+          continue
+        }
+      }
+      incr trim_swaps
+    }
+  }
+  puts "clock spread trim: $trim_swaps cells resized in $trim_rounds rounds"
+}
+
 # Wider and further spaced wires on the trunk, which runs up to 100 um between cells
 create_ndr -name clock_trunk -width $cts_ndr_width -spacing $cts_ndr_spacing
 foreach net $trunk_nets {
@@ -514,6 +676,47 @@ proc net_parent {net} {
 }
 set scan_sibling_leaves [expr {[info exists cts_scan_sibling_leaves] && $cts_scan_sibling_leaves}]
 
+# Where the settings give cts_scan_shared_reach, a chain that leaves a leaf goes to the leaf that
+# shares the most of the tree with it among the registers within that many um of the nearest one,
+# and the nearest of those. On the first builds of release 1.6 only links between leaves took hold
+# cells (517 of 1,284 on one tree, none of 9,310 within a leaf), their two clock arrivals were within
+# 2 ps of each other at FF for four in five of them, and what failed them was the derate of the
+# part of the tree that the two leaves do not share.
+proc clock_path {net} {
+  set path {}
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    lappend path [$net getName]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      break
+    }
+  }
+  return [lreverse $path]
+}
+
+proc shared_depth {first second} {
+  set depth 0
+  foreach a $first b $second {
+    if {$a ne $b} {
+      break
+    }
+    incr depth
+  }
+  return $depth
+}
+
+set scan_by_tree [info exists cts_scan_shared_reach]
+set leaf_paths [dict create]
+
 set chain_file [open $build_dir/scan_chains.tsv]
 set stitched [dict create]
 while {[gets $chain_file line] >= 0} {
@@ -564,6 +767,14 @@ dict for {chain members} $stitched {
 
   # Nearest register first on the same leaf, then below the same gate's driver, then on a sibling
   # leaf where the settings ask for it, then anywhere
+  if {$scan_by_tree} {
+    foreach flop $flops {
+      set leaf_net [[$flop findITerm CLK] getNet]
+      if {![dict exists $leaf_paths [$leaf_net getName]]} {
+        dict set leaf_paths [$leaf_net getName] [clock_path $leaf_net]
+      }
+    }
+  }
   set remaining [lrange $flops 1 end-1]
   set current [lindex $flops 0]
   set order [list $current]
@@ -573,6 +784,7 @@ dict for {chain members} $stitched {
     if {[dict exists $by_leaf $leaf]} {
       set candidates [dict get $by_leaf $leaf]
     }
+    set leaving [expr {[llength $candidates] == 0}]
     if {[llength $candidates] == 0 && [dict exists $by_upper $upper]} {
       set candidates [dict get $by_upper $upper]
     }
@@ -586,12 +798,30 @@ dict for {chain members} $stitched {
     lassign [$current getLocation] x y
     set best ""
     set best_distance 1e18
+    set distances {}
     foreach flop $candidates {
       lassign [$flop getLocation] fx fy
       set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+      lappend distances $distance
       if {$distance < $best_distance} {
         set best $flop
         set best_distance $distance
+      }
+    }
+    if {$leaving && $scan_by_tree} {
+      set reach [expr {$best_distance + $cts_scan_shared_reach * $dbu}]
+      set here [dict get $leaf_paths [[[$current findITerm CLK] getNet] getName]]
+      set best_shared -1
+      foreach flop $candidates distance $distances {
+        if {$distance > $reach} {
+          continue
+        }
+        set shared [shared_depth $here [dict get $leaf_paths [[[$flop findITerm CLK] getNet] getName]]]
+        if {$shared > $best_shared || ($shared == $best_shared && $distance < $chosen_distance)} {
+          set best $flop
+          set best_shared $shared
+          set chosen_distance $distance
+        }
       }
     }
     set current $best
@@ -659,6 +889,8 @@ estimate_parasitics -placement
 
 set report_name 4_1_cts_before_repair
 source flow/route_report.tcl
+
+slow_launching_registers $repair_hold_margin
 
 repair_design
 repair_timing -setup -setup_margin $repair_setup_margin

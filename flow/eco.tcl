@@ -38,6 +38,7 @@ while {$rounds < $eco_rounds
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_cell_moves
+  slow_launching_registers $eco_hold_margin
   repair_hold $eco_hold_margin -skip_cell_moves
   set locked {}
   foreach inst [$block getInsts] {

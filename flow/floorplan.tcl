@@ -9,7 +9,7 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-foreach lib $slow_libs {
+foreach lib $placement_libs {
   read_liberty $lib
 }
 read_verilog $::env(NETLIST)

@@ -22,6 +22,7 @@ source flow/route_report.tcl
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $repair_setup_margin
+slow_launching_registers $repair_hold_margin
 repair_hold $repair_hold_margin
 detailed_placement
 check_placement -verbose

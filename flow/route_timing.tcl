@@ -36,10 +36,54 @@ proc free_test_controls {} {
   set_input_delay {*}[at_mean_arrival pclk] -min 0.0 -add_delay $scan_enable
 }
 
+# Slower launching registers
+# A register-to-register or scan link with no logic between the two registers has only the launching
+# register's clock-to-output delay against the hold margin, and where the two leaves share little of
+# the tree, the derate on the rest takes it (on the first builds of release 1.6 most hold cells went
+# to such endpoints: weight shadow and active registers, the broadcast and drain registers, and the
+# links between leaves of the scan chains). Before each hold repair, every launching register short
+# of the margin whose every path has cts_slow_launch_setup ps of setup to spare takes the RVT master
+# of its size, whose clock-to-output delay is longer. The masters of one size share their footprint
+# and pins, so nothing moves and no wire changes. Repairs never choose RVT, and setup repair may take
+# one back.
+proc slow_launching_registers {margin} {
+  global cts_slow_launch_setup
+  if {![info exists cts_slow_launch_setup]} {
+    return
+  }
+  set db [ord::get_db]
+  set slowed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(SDFHx[1-4])_ASAP7_75t_L$} [[$inst getMaster] getName] all size]} {
+      continue
+    }
+    set output [get_pins -quiet [$inst getName]/QN]
+    if {$output eq ""} {
+      continue
+    }
+    set hold [get_property $output slack_min]
+    set setup [get_property $output slack_max]
+    if {![string is double -strict $hold] || ![string is double -strict $setup]} {
+      continue
+    }
+    if {$hold < $margin && $setup >= $cts_slow_launch_setup} {
+      $inst swapMaster [$db findMaster ${size}_ASAP7_75t_R]
+      incr slowed
+    }
+  }
+  puts "slower launching registers: $slowed registers to RVT"
+}
+
 # Hold repair alone takes the kit's hold cells, so that no port buffer or setup repair picks a delay cell
 proc repair_hold {margin args} {
-  global hold_cells
+  global hold_cells hold_repair_dont_use
   unset_dont_use $hold_cells
+  if {[info exists hold_repair_dont_use]} {
+    set_dont_use $hold_repair_dont_use
+  }
   repair_timing -hold -hold_margin $margin {*}$args
+  if {[info exists hold_repair_dont_use]} {
+    unset_dont_use $hold_repair_dont_use
+  }
   set_dont_use $hold_cells
 }

@@ -20,7 +20,11 @@ set slow_libs [list \
   $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
   $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz \
   $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+  $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
   $platform_dir/lib/NLDM/fakeram_256x128.lib]
+# The stages up to detailed placement read the libraries without the RVT registers, which only the
+# clock tree stage brings in: read there too, they moved global placement (first builds of 1.6)
+set placement_libs [lsearch -all -inline -not -glob $slow_libs *_SEQ_RVT_*]
 # The SRAM has a typical view only, which serves both corners
 set fast_libs [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]
 set rcx_rules $platform_dir/rcx_patterns.rules
@@ -33,7 +37,9 @@ set site_name asap7sc7p5t
 set sram_master fakeram_256x128
 set tap_master TAPCELL_ASAP7_75t_L
 
-# RVT is read only for the port driver that the SDC names. SDFH stays usable so that repairs can
+# RVT is read for the port driver that the SDC names and for the launching registers that the clock
+# tree stage slows (flow/cts.tcl, "Slower launching registers"); repairs take no RVT cell. SDFH stays
+# usable so that repairs can
 # upsize a scan flop whose QN drives a long wire (prod_q into the adder tree).
 # The weak xp and x1p drives stay out as in synthesis, so that repairs choose from the cells that the
 # netlist was timed with, and no net gets a driver of under one unit on the long wires of this outline.
@@ -43,6 +49,9 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4* SDFL* ICG*}
 # HB1 is left out: its delay at FF is so small that many endpoints took two, where one HB2 or BUFx2
 # serves.
 set hold_cells {HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# Hold repair takes no small buffer: on the first builds of release 1.6 it took a BUFx2 for 1,189 of
+# 2,133 hold cells, each giving less delay than a delay cell, so that endpoints took two or three.
+set hold_repair_dont_use {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL}
 
 # Floorplan
 set fp_utilisation 0.53
@@ -132,13 +141,20 @@ set place_density 0.60
 # tape-out: a status bit carried into the APB domain (flops, a synchroniser, gates, a read multiplexer
 # input), a control qualified or inverted, a constant changed. Inputs are tied low, outputs open.
 set spare_prefix spare_
+# Release 1.6 places the 529 spares anew: the change of 1.3 alone spent the drain's spare flops on
+# the block of record (38.0 um from a free one), so the grid clusters give up a gate of each kind
+# but the flops for clusters spread over the drain and the crossings, which hold four flops each,
+# and every grid and spread cluster holds a delay cell for a hold fix in metal. The ECO patch never
+# maps logic onto a delay cell.
 set spare_masters {flop SDFHx1_ASAP7_75t_L inv INVx1_ASAP7_75t_L buf BUFx2_ASAP7_75t_L
   nand2 NAND2x1_ASAP7_75t_L nor2 NOR2x1_ASAP7_75t_L and2 AND2x2_ASAP7_75t_L or2 OR2x2_ASAP7_75t_L
   aoi21 AOI21x1_ASAP7_75t_L oai21 OAI21x1_ASAP7_75t_L xor2 XOR2x1_ASAP7_75t_L
-  tielo TIELOx1_ASAP7_75t_L tiehi TIEHIx1_ASAP7_75t_L}
-set spare_cluster {tielo 1 tiehi 1 flop 2 inv 2 nand2 2 nor2 2 aoi21 1 oai21 1}
+  tielo TIELOx1_ASAP7_75t_L tiehi TIEHIx1_ASAP7_75t_L delay HB2xp67_ASAP7_75t_L}
+set spare_cluster {tielo 1 flop 2 inv 2 nand2 1 nor2 1 aoi21 1 delay 1}
 set spare_control_cluster {tielo 1 tiehi 1 flop 4 inv 3 nand2 2 nor2 2 and2 1 or2 1 aoi21 1 oai21 1 xor2 1 buf 1}
 set spare_control_modules {u_apb u_cdc u_sequencer u_param_in u_pixel_in u_drain u_norm}
+set spare_module_clusters {u_drain 6 u_cdc 2 u_apb 1}
+set spare_module_cluster {tielo 1 flop 4 inv 2 nand2 1 nor2 1 aoi21 1 delay 1}
 set spare_grid_pitch 40.0
 set spare_grid_rows 3
 set spare_cluster_rows 4
@@ -165,15 +181,32 @@ set cts_trunk_cell BUFx16f_ASAP7_75t_L
 set cts_buffer_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_cell BUFx16f_ASAP7_75t_L
 # Clock gates drive their registers without buffers: sizes tried in order, until the slowest edge
-# at the gate's registers is within cts_gate_slew at SS (about 43 ps at typical, where sign-off
-# allows 60). Each SRAM's gate drives its 25 fF clock pin, balanced at cts_sram_gate_cell and swapped
-# to cts_sram_gate_final_cell after the tree (about 5 ps earlier at FF).
+# at the gate's registers is within cts_gate_slew at SS (50 ps is about 33 ps at typical, where
+# sign-off allows 60). Each SRAM's gate drives its 25 fF clock pin, balanced at cts_sram_gate_cell
+# and swapped to cts_sram_gate_final_cell after the tree (about 5 ps earlier at FF).
+# At 65 ps the respin of release 1.5 put the accumulator ring behind ICGx2 gates whose registers
+# were the latest clk sinks (336 to 340 ps at SS, mean 324.7 ps), 52.2 ps after the raised weight
+# gates; the grade's 50 ps kept its latest sink 9.4 ps over the mean.
 set cts_gate_cells {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
-set cts_gate_slew 65.0
+set cts_gate_slew 50.0
 set cts_sram_gate_cell ICGx3_ASAP7_75t_L
 set cts_sram_gate_final_cell ICGx5_ASAP7_75t_L
-# Gates of the registers that load another group's word directly, hung one level up after the tree
+# Gates of the registers that load another group's word directly, hung one level up after the tree.
+# A gate that the largest size cannot serve gets buffers behind it and cannot be raised, so these
+# gates are sized to their own bound: at 50 ps the grade's respin of 1.5 left all sixteen buffered,
+# unraised, and 406 of their 512 registers took hold cells; at 65 ps the first builds of 1.6 still
+# left three of sixteen buffered (75 ps is about 50 ps at typical).
 set cts_raised_gate_registers {wgt_active_q}
+set cts_raised_gate_slew 75.0
+# The trim after the tree (flow/cts.tcl, "Spread of clk"): a target by the placement estimate, which
+# read up to 6 ps over the routed block, rounds, and the slowest edge at SS allowed at the registers of
+# a raised gate that it takes down a size (85 ps is about 56 ps at typical, where sign-off allows 60)
+set cts_spread_target 46.0
+set cts_spread_rounds 8
+set cts_raised_gate_slew_max 85.0
+# Sizes that the trim takes leaf and branch buffers through: the tree's own, and one larger, since the
+# latest sinks of the first grade builds sat behind branch buffers of the tree's largest size
+set cts_trim_buffer_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 # Skew that the tree builder aims for, in ps
 set cts_tree_skew 20.0
 set cts_cluster_size 20
@@ -182,8 +215,23 @@ set cts_wire_layer M5
 # Twice the width and spacing of the layer on the trunk nets
 set cts_ndr_width *2
 set cts_ndr_spacing *2
+# Scan chains leave a leaf for the leaf that shares the most of the tree with it, among the registers
+# within cts_scan_shared_reach um of the nearest one
+set cts_scan_shared_reach 15.0
 # Spread of the arrivals at all register clock pins of one clock, in ps
 set cts_skew_limit 50.0
+
+# Cell budget
+# Placed cells by class after the clock tree (scripts/cell_budget.py), and what the routed stages still
+# add, mostly hold cells (1,224 on the first build of release 1.6). The flow stops after the clock tree
+# if a class or the sum with the reserve is over, before hold cells are spent.
+set cell_budget {logic 45500 repair 2400 hold 1000 clock 750 spares 529}
+set cell_budget_reserve 1500
+set cell_budget_total 50000
+
+# Registers that launch a path short of the hold margin and have at least cts_slow_launch_setup ps of
+# setup slack at SS on every path they launch take the RVT master of their size after the tree
+set cts_slow_launch_setup 100.0
 
 # Timing repair, in ps on top of the SDC uncertainty
 set repair_setup_margin 10.0

@@ -8,13 +8,17 @@ source flow/settings.tcl
 set fp_frozen_plan flow/plan_release_1_2.json
 
 # Clock tree
-# Hold is fixed at its cause before any hold cell: the pixel capture registers are clocked ahead of
-# the mean arrival, and scan links between leaves go to a sibling leaf first.
-set cts_raised_leaf_registers {^u_pixel_in\.write_data_q\\?\[}
+# Hold is fixed at its cause before any hold cell: scan links between leaves go to a sibling leaf
+# first. The pixel capture registers are no longer clocked ahead of the mean: on the respin of 1.5
+# that raise saved 139 hold cells on their port inputs against the 1066.7 MHz part but cost 272 on
+# the line-bank SRAM inputs that they launch, and its BUFx12f leaf was the earliest clk sink
+# (272.0 ps at SS against a mean of 319.0 ps), 56.6 ps before the latest.
 set cts_scan_sibling_leaves 1
-# Gates are sized to a sharper edge than in the 1066.7 MHz part, whose 65 ps left 50.2 ps between the
-# raised weight gates and the latest gated leaf
-set cts_gate_slew 50.0
+# The tree's buffers at the grade are BUFx4 and BUFx8: left the BUFx12f as well, the tree builder took
+# it for 280 of 483 buffers on the first builds of release 1.6, whose clock buffers drew 5.97 mW
+# against the 5.31 mW of 1.5, and the grade came to 56.83 mW on its workload, over the 56.60 mW of 1.5.
+# Without it the same build drew 55.70 mW. The spread trim may still take a buffer to BUFx16f.
+set cts_buffer_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 
 # Timing repair
 # The grade's goal is +25 ps of setup at SS, so repair aims a little above it
@@ -24,7 +28,7 @@ set repair_setup_margin 28.0
 # Placed cells by class after the clock tree (scripts/cell_budget.py), and what the routed stages
 # still add, mostly hold cells: 1,644 on the trial layout of these settings. The flow stops after the
 # clock tree if a class or the sum with the reserve is over, before hold cells are spent.
-set cell_budget {logic 43500 repair 2600 hold 1200 clock 600 spares 529}
+set cell_budget {logic 44000 repair 2600 hold 1200 clock 600 spares 529}
 set cell_budget_reserve 2000
 set cell_budget_total 50000
 
@@ -33,14 +37,16 @@ set cell_budget_total 50000
 # the drain, the normalization, the crossings and the APB, where late changes land. At 833.3 ps the
 # spare routes set the timing of a metal-only change, so these clusters hold SLVT cells of twice the
 # drive or more, which the ECO patch takes where they are nearest. The grid keeps two flops a
-# cluster for the reach of 30 um.
+# cluster for the reach of 30 um. Release 1.6 gives each spread cluster three flops instead of one
+# and a delay cell for a hold fix in metal, in place of a plain inverter, NAND2 and both NOR2s, the
+# XOR2 (the control clusters keep theirs), with one more fast NAND2 and NOR2.
 set spare_masters {flop SDFHx1_ASAP7_75t_L inv INVx1_ASAP7_75t_L buf BUFx2_ASAP7_75t_L
   nand2 NAND2x1_ASAP7_75t_L nor2 NOR2x1_ASAP7_75t_L and2 AND2x2_ASAP7_75t_L or2 OR2x2_ASAP7_75t_L
   aoi21 AOI21x1_ASAP7_75t_L oai21 OAI21x1_ASAP7_75t_L xor2 XOR2x1_ASAP7_75t_L
-  tielo TIELOx1_ASAP7_75t_L tiehi TIEHIx1_ASAP7_75t_L
+  tielo TIELOx1_ASAP7_75t_L tiehi TIEHIx1_ASAP7_75t_L delay HB2xp67_ASAP7_75t_L
   inv_fast INVx2_ASAP7_75t_SL buf_fast BUFx4_ASAP7_75t_SL nand2_fast NAND2x2_ASAP7_75t_SL
   nor2_fast NOR2x2_ASAP7_75t_SL}
 set spare_cluster {tielo 1 flop 2 inv 1 nand2 1 nor2 1 aoi21 1}
 set spare_module_clusters {u_drain 6 u_norm 2 u_cdc 2 u_apb 1}
-set spare_module_cluster {tielo 1 flop 1 inv 2 inv_fast 1 nand2 2 nand2_fast 1 nor2 2 nor2_fast 1 aoi21 1
-  oai21 1 xor2 1 buf_fast 1}
+set spare_module_cluster {tielo 1 flop 3 inv 1 inv_fast 1 nand2 1 nand2_fast 2 nor2_fast 2 aoi21 1 oai21 1
+  buf_fast 1 delay 1}

@@ -31,8 +31,8 @@ SYNTH_LIBS   := $(LVT_SS_LIBS) $(DRIVER_LIBS) $(MACRO_LIBS)
 SYNTH_EFFORT :=
 endif
 
-# Layout may bring in SLVT cells, so the equivalence check reads them too
-EQUIV_LIBS := $(LVT_SS_LIBS) $(SLVT_SS_LIBS) $(DRIVER_LIBS) $(MACRO_LIBS)
+# Layout may bring in SLVT cells and RVT registers, so the equivalence check reads them too
+EQUIV_LIBS := $(LVT_SS_LIBS) $(SLVT_SS_LIBS) $(DRIVER_LIBS) $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(MACRO_LIBS)
 
 # Flops are limited to DFFHQN, which the scan swap turns into SDFH: no
 # DFFHQx4, falling-edge, set/reset or latch cells. The small xp cells are

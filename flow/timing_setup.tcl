@@ -1,6 +1,6 @@
 # Libraries, functional constraints and wire values for the stages that time the design
 
-foreach lib $slow_libs {
+foreach lib $placement_libs {
   read_liberty $lib
 }
 read_sdc $::env(FUNC_SDC)

@@ -31,8 +31,11 @@ KIND_MASTERS = {
     "and2": "AND2x2", "or2": "OR2x2", "aoi21": "AOI21x1", "oai21": "OAI21x1", "xor2": "XOR2x1",
     "tielo": "TIELOx1", "tiehi": "TIEHIx1",
     "inv_fast": "INVx2", "buf_fast": "BUFx4", "nand2_fast": "NAND2x2", "nor2_fast": "NOR2x2",
+    "delay": "HB2xp67",
 }
 TIE_KINDS = ("tielo", "tiehi")
+# Kinds that the mapping never takes: the ties, and the delay cells, which are kept for hold fixes
+RESERVED_KINDS = TIE_KINDS + ("delay",)
 AND_TABLE = 0b1000
 OR_TABLE = 0b1110
 XOR_TABLE = 0b0110
@@ -207,7 +210,7 @@ def check_spares(spares, base, placement):
         low = base.net_index.get(f"spare_{spare.cluster}_low")
         tied = low is not None and all(connections.get(pin.name) == low for pin in cell.inputs())
         open_outputs = all(pin.name not in connections for pin in cell.outputs())
-        spare.free = spare.kind not in TIE_KINDS and tied and open_outputs
+        spare.free = spare.kind not in RESERVED_KINDS and tied and open_outputs
 
 
 class Kind:
@@ -230,7 +233,7 @@ class Kind:
 def spare_kinds(spares, library):
     kinds = {}
     for spare in spares:
-        if spare.kind in kinds or spare.kind in TIE_KINDS:
+        if spare.kind in kinds or spare.kind in RESERVED_KINDS:
             continue
         if spare.master not in library:
             raise EcoError(f"spare master {spare.master} is in no Liberty file")
@@ -2104,7 +2107,7 @@ def run(args, report):
     prior_spares = set()
     prior_names = {}
     if args.prior_map:
-        prior_spares = {spare.instance for spare in spares if not spare.free and spare.kind not in TIE_KINDS}
+        prior_spares = {spare.instance for spare in spares if not spare.free and spare.kind not in RESERVED_KINDS}
         prior_names = prior_state_names(base, read_prior_map(args.prior_map), prior_spares, synth_simulations)
         report.add(f"earlier change: {len(prior_spares)} spares in use, {len(prior_names)} of them flops of "
                    f"{args.prior_map}")

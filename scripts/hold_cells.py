@@ -44,7 +44,7 @@ def base_net(net):
     return re.sub(r"\[\d+\]$", "", net)
 
 
-def classify(ports, instances, prefix="hold", delay_cells=r"HB\d", ring=r"ring_q"):
+def classify(ports, instances, prefix="hold", delay_cells=r"HB\d", ring=r"ring_q", spare_prefix="spare_"):
     """Hold cells, the endpoint class of each, and the endpoints of each class."""
     drivers = {}
     loads = collections.defaultdict(list)
@@ -58,8 +58,9 @@ def classify(ports, instances, prefix="hold", delay_cells=r"HB\d", ring=r"ring_q
                     loads[net].append((name, label))
 
     # Hold repair also resizes port buffers into delay cells, which keep their own names
+    # Spare cells (delay cells among them) are tied off and count as no hold cell
     holds = {name for name, (master, _) in instances.items()
-             if name.startswith(prefix) or re.match(delay_cells, master)}
+             if not name.startswith(spare_prefix) and (name.startswith(prefix) or re.match(delay_cells, master))}
 
     def is_hold(name):
         return name in holds
@@ -122,10 +123,15 @@ def main():
     parser.add_argument("--prefix", default="hold", help="name prefix of the cells that hold repair adds")
     parser.add_argument("--delay-cells", default=r"HB\d", help="master name pattern of the kit's hold cells")
     parser.add_argument("--ring", default=r"ring_q", help="register name pattern of the accumulator ring")
+    parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells, which are no hold cells")
     args = parser.parse_args()
 
-    ports, instances = read_netlist(args.netlist)
-    holds, labels, endpoints_by_class = classify(ports, instances, args.prefix, args.delay_cells, args.ring)
+    try:
+        ports, instances = read_netlist(args.netlist)
+    except OSError as error:
+        print(f"hold cells: FAIL cannot read {args.netlist}: {error.strerror}")
+        return 1
+    holds, labels, endpoints_by_class = classify(ports, instances, args.prefix, args.delay_cells, args.ring, args.spare_prefix)
     if not holds:
         print(f"hold cells: none named {args.prefix}* or of a delay cell master")
     by_master = collections.Counter(instances[name][0] for name in holds)

@@ -19,7 +19,7 @@ BENCHES = {
 }
 CONTROL_OUTPUTS = ["pix_tready", "prm_tready", "tok_tvalid", "tok_tlast", "apb_pready",
                    "apb_pslverr"]
-VT_SUFFIXES = ["L", "SL"]
+VT_SUFFIXES = ["L", "SL", "R"]
 
 CELL_LINE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(")
 
@@ -37,7 +37,7 @@ def read_text(path, what):
 
 
 # Cell models. The kit ships its cell Verilog for RVT only, so we write copies
-# with the LVT and SLVT names into the run folder. The UDPs behind the cells
+# with the LVT and SLVT names, and the RVT one as it is, into the run folder. The UDPs behind the cells
 # are guarded by defines, so both copies can be read together.
 
 def write_cell_models(out_dir):
