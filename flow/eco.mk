@@ -1,44 +1,43 @@
-# Block of record: a released base with the change of rtl/ since its release, made in metal and vias
+# Metal-only change: a released base with the change of rtl/ since its release, made in metal and vias
 # alone. The base is rebuilt from its own commit in a folder of its own and held to the digests
 # recorded at its release. The change is what differs between the base's RTL and rtl/: the new RTL is
 # synthesised, the logic that differs is mapped onto the base's spare cells, and only the touched nets
 # are routed again. The changed block is written to $(BUILD_DIR), where the sign-off and our checks
 # find it.
 #
-# Release 1.5 changes the tape-out database of each part. The 1066.7 MHz part's base is the block of
-# record of 1.3 (the base of 1.2 with the change of 1.3), which make metal-eco at 972cd8e builds; the
-# spares that the change of 1.3 used are base logic there, and its flops keep their registers' names
-# through its register map. The grade's base is the grade of 1.4, the full flow at 972cd8e.
+# Release 1.6 is an all-layer build of both parts, so nothing is made in metal: make signoff and make
+# release do not run these rules. They serve the next metal-only change, on the base of 1.6 of each
+# part (eco/base_1_6.sha256, eco/grade_1_6.sha256), and the metal-only trials, which give them a
+# finished build of their own. A change names the commit of its base (ECO_RELEASE), the map of what
+# it changes (ECO_MAP) and the sign-off configuration of the changed block (ECO_SIGNOFF); releases 1.3
+# to 1.5 keep their own settings at their commits.
 
 comma := ,
 
-ECO_RELEASE     ?= 972cd8e
+ECO_RELEASE     ?=
+ECO_MAP         ?=
+ECO_SIGNOFF     ?=
 ifeq ($(GRADE),1200)
 ECO_BASE_SOURCE ?= build/base_1200/src
 ECO_BASE        ?= $(ECO_BASE_SOURCE)/build/tpe_1200
 ECO_BASE_TARGETS ?= GRADE=1200 gds views
-ECO_RECORD      ?= eco/base_1200.sha256
-ECO_SIGNOFF     ?= signoff/tpe_1200_eco.toml
-ECO_CROSSING    ?=
+ECO_RECORD      ?= eco/grade_1_6.sha256
 else
 ECO_BASE_SOURCE ?= build/base/src
 ECO_BASE        ?= $(ECO_BASE_SOURCE)/build/tpe
-ECO_BASE_TARGETS ?= metal-eco
-ECO_RECORD      ?= eco/block_1_3.sha256
-ECO_PRIOR_MAP   ?= $(ECO_BASE)/eco/patch/register_map.tsv
-# The block of record has no route guides of its own: those of the base of 1.2 inside its tree
-ECO_GUIDE       ?= $(ECO_BASE_SOURCE)/build/base/src/build/tpe/5_1_route_global.guide
-ECO_SIGNOFF     ?= signoff/tpe_eco.toml
-# The sign-off's crossing entries name spare flops, which the change of 1.3 picked: each register that
-# a crossing starts from must be named there by its spare
-ECO_CROSSING    ?= u_cdc.status_hold_flags_q[4]
+ECO_BASE_TARGETS ?= gds views
+ECO_RECORD      ?= eco/base_1_6.sha256
 endif
+# A base that carries an earlier change gives its register map (ECO_PRIOR_MAP), route guides from
+# its own base (ECO_GUIDE), and the registers whose spare flops its crossings name (ECO_CROSSING)
+ECO_PRIOR_MAP   ?=
+ECO_GUIDE       ?=
+ECO_CROSSING    ?=
 # What makes the base and the RTL that it was built from. A trial sets them to a finished build of
 # its own and the rtl/ of the work tree.
 ECO_BASE_STEP   ?= eco-base-build
 ECO_BASE_RTL    ?= $(ECO_BASE_SOURCE)/rtl
 ECO_BASE_NAME   ?= $(ECO_RELEASE)
-ECO_MAP         ?= eco/status_clear.map
 ECO_NEW_RTL     ?= rtl
 ECO_BUILD       ?= $(BUILD_DIR)
 ECO_WORK        := $(ECO_BUILD)/eco
@@ -64,10 +63,12 @@ ECO_BASE_THREADS := 4
 .PHONY: metal-eco eco-base-build eco-base eco-record eco-change eco-synth eco-base-slack eco-patch eco-layout \
 	spare-eco eco-finish eco-cases
 
-# Sources of the base from its commit, built by its own makefile without our make flags. The base of
-# 1.5 on the 1066.7 MHz part is itself a changed block, whose makefile takes its own base from this
-# repository, so the sources see its git folder.
+# Sources of the base from its commit, built by its own makefile without our make flags or the finish
+# stage's input, which our makefile exports for its own build folder. A base that is itself a changed
+# block (the block of record of 1.5) takes its own base from this repository, so the sources see its
+# git folder.
 eco-base-build:
+	@test -n "$(ECO_RELEASE)" || { echo "eco base: FAIL ECO_RELEASE names no commit of a released base"; exit 1; }
 	@commit=$$(git rev-parse --verify "$(ECO_RELEASE)^{commit}") || { echo "eco base: FAIL no commit $(ECO_RELEASE)"; exit 1; }; \
 	if [ "$$(cat $(ECO_BASE_SOURCE)/.commit 2>/dev/null)" != "$$commit" ]; then \
 		rm -rf $(ECO_BASE_SOURCE); mkdir -p $(ECO_BASE_SOURCE); \
@@ -75,7 +76,7 @@ eco-base-build:
 		echo "$$commit" > $(ECO_BASE_SOURCE)/.commit; \
 		echo "eco base: sources of $$commit in $(ECO_BASE_SOURCE)"; \
 	fi
-	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES GIT_DIR=$$(git rev-parse --absolute-git-dir) \
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES -u FINISH_INPUT GIT_DIR=$$(git rev-parse --absolute-git-dir) \
 		$(MAKE) --no-print-directory -C $(ECO_BASE_SOURCE) $(ECO_BASE_TARGETS) THREADS=$(ECO_BASE_THREADS) > $(ECO_BASE_SOURCE)/../build.log 2>&1 \
 		|| { tail -n 30 $(ECO_BASE_SOURCE)/../build.log; exit 1; }
 	$(MAKE) --no-print-directory eco-base
@@ -106,6 +107,7 @@ eco-base-slack:
 	grep '^eco paths' $(ECO_WORK)/base_slack.log
 
 eco-patch: eco-synth $(ECO_PATCH_INPUTS)
+	@test -n "$(ECO_MAP)" || { echo "eco patch: FAIL ECO_MAP names no map of the change"; exit 1; }
 	rm -rf $(ECO_WORK)/patch
 	$(PYTHON) scripts/eco_patch.py --base-synth $(ECO_BASE)/1_synth.v --base-final $(ECO_BASE)/final.v \
 		--new-synth $(ECO_BUILD)/1_synth.v $(addprefix --liberty ,$(EQUIV_LIBS)) \
@@ -136,6 +138,7 @@ eco-finish: eco-layout
 		--out $(ECO_WORK)/scan_chains.tsv --list $(ECO_CHAIN_LIST)
 
 metal-eco: eco-finish
+	@test -n "$(ECO_SIGNOFF)" || { echo "metal-eco: FAIL ECO_SIGNOFF names no sign-off configuration"; exit 1; }
 	@for register in $(ECO_CROSSING); do \
 		spare=$$(awk -F'\t' -v name="$$register" '$$1 == name { print $$4 }' $(ECO_WORK)/patch/register_map.tsv); \
 		test -n "$$spare" || { echo "metal-eco: FAIL $$register is not in the register map"; exit 1; }; \
@@ -202,18 +205,24 @@ eco-cases:
 	BUILD_DIR=$(ECO_CASES)/base ECO_CORNER=slow ECO_SLACK=$(ECO_CASES_DIR)/base_slack.tsv FUNC_SDC=$(FUNC_SDC) \
 		$(STA) -no_init -no_splash -exit scripts/eco_paths.tcl > $(ECO_CASES_DIR)/base_slack.txt 2>&1 && exit 1 || true
 	grep -qx "eco paths: FAIL cannot read $(ECO_CASES)/base/final_slow.spef" $(ECO_CASES_DIR)/base_slack.txt
-	$(call eco_trial_verdict,good,$(ECO_TRIAL_CASES)/slow.log,$(ECO_TRIAL_CASES)/fast.log,$(ECO_TRIAL_CASES)/eco_patch.log,$(ECO_TRIAL_CASES)/5_4_spare_eco.rpt) \
+	$(call eco_trial_verdict,good,$(ECO_TRIAL_CASES)/slow.log,$(ECO_TRIAL_CASES)/fast.log,$(ECO_TRIAL_CASES)/eco_patch.log,$(ECO_TRIAL_CASES)/5_4_spare_eco.rpt,$(ECO_TRIAL_CASES)/spares.txt) \
 		> $(ECO_CASES_DIR)/trial_good.txt
 	grep -q "^eco trial good: PASS setup +61.2 ps at SS" $(ECO_CASES_DIR)/trial_good.txt
-	$(call eco_trial_verdict,short_hold,$(ECO_TRIAL_CASES)/slow.log,$(ECO_TRIAL_CASES)/fast_short_hold.log,$(ECO_TRIAL_CASES)/eco_patch.log,$(ECO_TRIAL_CASES)/5_4_spare_eco.rpt) \
+	$(call eco_trial_verdict,short_hold,$(ECO_TRIAL_CASES)/slow.log,$(ECO_TRIAL_CASES)/fast_short_hold.log,$(ECO_TRIAL_CASES)/eco_patch.log,$(ECO_TRIAL_CASES)/5_4_spare_eco.rpt,$(ECO_TRIAL_CASES)/spares.txt) \
 		> $(ECO_CASES_DIR)/trial_short_hold.txt
 	grep -q "^eco trial short_hold: FAIL .* +7.9 ps at FF" $(ECO_CASES_DIR)/trial_short_hold.txt
-	$(call eco_trial_verdict,block,$(ECO_TRIAL_CASES)/slow_block.log,$(ECO_TRIAL_CASES)/fast.log,$(ECO_TRIAL_CASES)/eco_patch.log,$(ECO_TRIAL_CASES)/5_4_spare_eco.rpt) \
+	$(call eco_trial_verdict,block,$(ECO_TRIAL_CASES)/slow_block.log,$(ECO_TRIAL_CASES)/fast.log,$(ECO_TRIAL_CASES)/eco_patch.log,$(ECO_TRIAL_CASES)/5_4_spare_eco.rpt,$(ECO_TRIAL_CASES)/spares.txt) \
 		> $(ECO_CASES_DIR)/trial_block.txt
 	grep -q "^eco trial block: FAIL .* block setup -15.0 ps at SS" $(ECO_CASES_DIR)/trial_block.txt
-	$(call eco_trial_verdict,unparsed,$(ECO_TRIAL_CASES)/slow.log,$(ECO_TRIAL_CASES)/fast_unparsed.log,$(ECO_TRIAL_CASES)/eco_patch.log,$(ECO_TRIAL_CASES)/5_4_spare_eco.rpt) \
+	$(call eco_trial_verdict,unparsed,$(ECO_TRIAL_CASES)/slow.log,$(ECO_TRIAL_CASES)/fast_unparsed.log,$(ECO_TRIAL_CASES)/eco_patch.log,$(ECO_TRIAL_CASES)/5_4_spare_eco.rpt,$(ECO_TRIAL_CASES)/spares.txt) \
 		> $(ECO_CASES_DIR)/trial_unparsed.txt
 	grep -qx "eco trial unparsed: FAIL no timing summary at both corners" $(ECO_CASES_DIR)/trial_unparsed.txt
+	$(call eco_trial_verdict,far,$(ECO_TRIAL_CASES)/slow.log,$(ECO_TRIAL_CASES)/fast.log,$(ECO_TRIAL_CASES)/eco_patch.log,$(ECO_TRIAL_CASES)/5_4_spare_eco.rpt,$(ECO_TRIAL_CASES)/spares_far.txt) \
+		> $(ECO_CASES_DIR)/trial_far.txt
+	grep -q "^eco trial far: FAIL .* farthest row site from a free spare flop 37.95 um (at most 30.0)" $(ECO_CASES_DIR)/trial_far.txt
+	$(call eco_trial_verdict,unreached,$(ECO_TRIAL_CASES)/slow.log,$(ECO_TRIAL_CASES)/fast.log,$(ECO_TRIAL_CASES)/eco_patch.log,$(ECO_TRIAL_CASES)/5_4_spare_eco.rpt,$(ECO_TRIAL_CASES)/spares_unused.txt) \
+		> $(ECO_CASES_DIR)/trial_unreached.txt
+	grep -qx "eco trial unreached: FAIL no distance to a free spare flop" $(ECO_CASES_DIR)/trial_unreached.txt
 	@echo "eco cases: PASS"
 
 # Worst setup and hold through the used spares, at each corner in a session of its own. On a base
@@ -240,7 +249,12 @@ eco-paths:
 ECO_TRIAL_BASE  ?= $(BUILD_DIR)
 ECO_TRIAL_DIR   ?= $(ECO_TRIAL_BASE)_trials
 ECO_TRIALS      ?= row_seen drain_under
+# The part's setup goal (+30 ps at 937.5 ps, +25 ps at 833.3 ps) and the hold goal, through the new cells
+ifeq ($(GRADE),1200)
 ECO_TRIAL_SETUP ?= 25.0
+else
+ECO_TRIAL_SETUP ?= 30.0
+endif
 ECO_TRIAL_HOLD  ?= 8.0
 ECO_TRIAL_FILES := final.odb final.def final.v final_slow.spef 1_synth.v 5_1_route_global.guide spares.tsv \
 	slices.tsv 3_4_place_dp.def views/spares.tsv
@@ -273,11 +287,16 @@ eco-trial:
 	$(MAKE) --no-print-directory $(ECO_TRIAL_ARGS) eco-paths 2>&1 | tee $(ECO_TRIAL_WORK)/paths.log
 
 # Verdict of a trial: $(1) name, $(2) and $(3) its timing logs at SS and FF, $(4) its patch log,
-# $(5) its spare eco report. Besides the margins through the new cells, the block must still meet
-# its clock at SS and hold at both corners, as the taps load base nets. Lines that are missing fail.
+# $(5) its spare eco report, $(6) the spare check of the changed block. Besides the margins through the
+# new cells, the block must still meet its clock at SS and hold at both corners, as the taps load base
+# nets, and every row site must stay within ECO_TRIAL_REACH um of a spare flop that the trial left
+# free. Lines that are missing fail.
+ECO_TRIAL_REACH ?= 30.0
+
 define eco_trial_verdict
-awk -v trial=$(1) -v setup=$(ECO_TRIAL_SETUP) -v hold=$(ECO_TRIAL_HOLD) \
-	-v cells="$$(grep -m 1 '^cells by kind:' $(4))" -v routed="$$(grep -m 1 -o '[0-9]* nets routed again' $(5))" ' \
+awk -v trial=$(1) -v setup=$(ECO_TRIAL_SETUP) -v hold=$(ECO_TRIAL_HOLD) -v limit=$(ECO_TRIAL_REACH) \
+	-v cells="$$(grep -m 1 '^cells by kind:' $(4))" -v routed="$$(grep -m 1 -o '[0-9]* nets routed again' $(5))" \
+	-v reach="$$(sed -n 's/^spares: farthest row site from a free spare flop \([0-9.]*\) um at .*/\1/p' $(6) | head -n 1)" ' \
 	$$1 == "eco" && $$2 == "paths:" && $$3 == "corner" && $$5 == "setup" && $$7 == "hold" { \
 		slack[$$4 " setup"] = $$6; slack[$$4 " hold"] = $$8 } \
 	$$1 == "eco" && $$2 == "paths:" && $$3 == "block" && $$6 == "setup" && $$8 == "hold" { \
@@ -287,12 +306,14 @@ awk -v trial=$(1) -v setup=$(ECO_TRIAL_SETUP) -v hold=$(ECO_TRIAL_HOLD) \
 			|| !("slow setup" in block) || !("slow hold" in block) || !("fast hold" in block)) { \
 			print "eco trial " trial ": FAIL no timing summary at both corners"; exit } \
 		if (cells == "" || routed == "") { print "eco trial " trial ": FAIL no patch or spare eco summary"; exit } \
+		if (reach == "") { print "eco trial " trial ": FAIL no distance to a free spare flop"; exit } \
 		pass = slack["slow setup"] >= setup && slack["slow hold"] >= hold && slack["fast hold"] >= hold \
-			&& block["slow setup"] >= 0 && block["slow hold"] >= 0 && block["fast hold"] >= 0; \
+			&& block["slow setup"] >= 0 && block["slow hold"] >= 0 && block["fast hold"] >= 0 && reach + 0 <= limit + 0; \
 		printf "eco trial %s: %s setup %+.1f ps at SS (at least %+.1f), hold %+.1f ps at SS and %+.1f ps" \
 			" at FF (at least %+.1f) through its new cells; block setup %+.1f ps at SS, hold %+.1f and %+.1f ps;" \
-			" %s, %s\n", trial, pass ? "PASS" : "FAIL", slack["slow setup"], setup, slack["slow hold"], \
-			slack["fast hold"], hold, block["slow setup"], block["slow hold"], block["fast hold"], cells, routed }' \
+			" %s, %s; farthest row site from a free spare flop %.2f um (at most %.1f)\n", trial, pass ? "PASS" : "FAIL", \
+			slack["slow setup"], setup, slack["slow hold"], slack["fast hold"], hold, block["slow setup"], \
+			block["slow hold"], block["fast hold"], cells, routed, reach, limit }' \
 	$(2) $(3)
 endef
 
@@ -301,7 +322,7 @@ eco-trials:
 	for trial in $(ECO_TRIALS); do \
 		work=$(ECO_TRIAL_DIR)/$$trial/block; \
 		if $(MAKE) --no-print-directory eco-trial ECO_TRIAL=$$trial > $(ECO_TRIAL_DIR)/$$trial.log 2>&1; then \
-			$(call eco_trial_verdict,$$trial,$$work/eco/eco_paths_slow.log,$$work/eco/eco_paths_fast.log,$$work/eco/eco_patch.log,$$work/reports/5_4_spare_eco.rpt); \
+			$(call eco_trial_verdict,$$trial,$$work/eco/eco_paths_slow.log,$$work/eco/eco_paths_fast.log,$$work/eco/eco_patch.log,$$work/reports/5_4_spare_eco.rpt,$$work/reports/measure/spares.txt); \
 		else \
 			echo "eco trial $$trial: FAIL the trial stopped, see $(ECO_TRIAL_DIR)/$$trial.log"; \
 		fi | tee -a $(ECO_TRIAL_DIR)/verdicts.txt; \

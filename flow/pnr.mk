@@ -38,16 +38,22 @@ stage_files = $(BUILD_DIR)/$(1).odb $(BUILD_DIR)/$(1).def
 $(eval $(call layout_stage,2_1_floorplan,$(call stage_files,2_1_floorplan) $(FLOORPLAN_PLAN),\
 	flow/floorplan.tcl,$(SYNTH_NETLIST) flow/floorplan.py $(FROZEN_PLAN)))
 
-# Outline, SRAMs, regions and pins of the base of release 1.2, which the 1200 MHz grade keeps so that
-# it drops into the same slot: the base's own plan, from make eco-base-build, with a line that says so
-.PHONY: frozen-plan
+# The base of release 1.2, whose outline, SRAM places, pins and pin order every part keeps: rebuilt
+# from its commit and held to its recorded digests. signoff/tpe.toml holds the 1066.7 MHz part to its
+# final DEF, and the grade's frozen plan was taken from it.
+.PHONY: frozen-base frozen-plan
 PLAN_BASE_SOURCE := build/base_1_2/src
-frozen-plan:
+frozen-base:
 	$(MAKE) --no-print-directory eco-base-build GRADE=1066 ECO_RELEASE=464c9ce ECO_BASE_SOURCE=$(PLAN_BASE_SOURCE) \
 		ECO_BASE=$(PLAN_BASE_SOURCE)/build/tpe ECO_BASE_TARGETS="gds views" ECO_RECORD=eco/base.sha256
+
+# Outline, SRAMs, regions and pins of that base, which the 1200 MHz grade keeps so that it drops into
+# the same slot: the base's own plan, with a line that says so
+frozen-plan: frozen-base
 	$(PYTHON) -c 'import json, sys; plan = json.load(open(sys.argv[1])); \
 		note = "make frozen-plan: the plan that flow/floorplan.py of 464c9ce made for the base of release 1.2, whose outline, SRAMs and pins every part keeps"; \
 		print(json.dumps(dict({"generated_by": note}, **plan), indent=1))' $(PLAN_BASE_SOURCE)/build/tpe/floorplan/plan.json > flow/plan_release_1_2.json
+
 $(eval $(call layout_stage,2_2_pdn,$(call stage_files,2_2_pdn),flow/pdn.tcl,$(FLOORPLAN_DB) $(FLOORPLAN_PLAN)))
 $(eval $(call layout_stage,2_3_scan,$(call stage_files,2_3_scan),flow/scan_swap.tcl,$(PDN_DB)))
 $(eval $(call layout_stage,3_1_slices,$(call stage_files,3_1_slices) $(SLICE_SLOTS),\

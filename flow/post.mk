@@ -174,6 +174,7 @@ measure: $(FINAL_DEF) $(FINAL_SPEF)
 	$(PYTHON) scripts/utilisation.py --def $(FINAL_DEF) --settings $(PNR_SETTINGS) | tee $(MEASURE_DIR)/utilisation.txt
 	$(PYTHON) scripts/spares.py check --def $(FINAL_DEF) --spares $(SPARE_LIST) --settings $(PNR_SETTINGS) \
 		| tee $(MEASURE_DIR)/spares.txt
+	$(PYTHON) scripts/hold_cells.py $(FINAL_NETLIST) | tee $(MEASURE_DIR)/hold_cells.txt
 	$(call run_layout,scripts/clock_tree.tcl,$(MEASURE_DIR)/clock_tree_slow.log,$(call CLOCK_ENV,slow)) \
 		|| { grep -E '^(clock|  )' $(MEASURE_DIR)/clock_tree_slow.log; exit 1; }
 	grep -E '^(clock|  )' $(MEASURE_DIR)/clock_tree_slow.log
@@ -239,6 +240,8 @@ MEASURE_CASES := tests/cases/measure
 
 measure-cases:
 	mkdir -p $(MEASURE_DIR)
+	! $(PYTHON) scripts/hold_cells.py $(MEASURE_CASES)/no_such.v > $(MEASURE_DIR)/hold_cells_missing.txt
+	grep -q "hold cells: FAIL cannot read $(MEASURE_CASES)/no_such.v" $(MEASURE_DIR)/hold_cells_missing.txt
 	! $(PYTHON) scripts/slice_distance.py --def $(MEASURE_CASES)/bad_final.def --slots $(MEASURE_CASES)/slices.tsv \
 		--settings $(PNR_SETTINGS) > $(MEASURE_DIR)/slice_distance_bad.txt
 	grep -q "FAIL" $(MEASURE_DIR)/slice_distance_bad.txt
@@ -302,30 +305,47 @@ gds: $(FINAL_GDS) $(ROUTED_PICTURE)
 views: $(FINAL_GDS) $(VIEW_LEF) $(VIEW_LIBS) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_SDC) $(HANDOFF_SDC) \
 	$(HANDOFF_REPORT) $(SCAN_CHAIN_VIEW) $(SPARE_VIEW)
 
-# Sign-off of the block of record, the released base with the change in metal, or of the full flow
-# from rtl/ (respin-signoff, for the next all-layer respin). Our own checks run whatever the
-# sign-off verdict, and the target fails if any fails.
+# Sign-off of each part, built by the whole flow from rtl/ in its own build folder: the 1066.7 MHz part
+# under signoff/tpe.toml, whose frozen checks hold it to the base of release 1.2 (make frozen-base), and
+# the 1200 MHz grade under signoff/tpe_1200.toml, whose frozen checks hold it to the 1066.7 MHz part's
+# final DEF in build/tpe, which make signoff builds first. Our own checks run whatever the sign-off
+# verdict, and the target fails if any fails.
 SIGNOFF_FAILED := $(LOG_DIR)/signoff.failed
 
 define own_checks
 $(MAKE) measure || echo measure >> $(SIGNOFF_FAILED)
+$(MAKE) check-floorplan-built || echo check-floorplan >> $(SIGNOFF_FAILED)
 $(MAKE) scan-flush NETLIST=$(FINAL_NETLIST) || echo scan-flush >> $(SIGNOFF_FAILED)
 $(MAKE) four-state NETLIST=$(FINAL_NETLIST) || echo four-state >> $(SIGNOFF_FAILED)
 $(MAKE) drain-access || echo drain-access >> $(SIGNOFF_FAILED)
 $(MAKE) capture-timing || echo capture-timing >> $(SIGNOFF_FAILED)
+$(MAKE) model-compare || echo model-compare >> $(SIGNOFF_FAILED)
+$(MAKE) equivalence-final || echo equivalence-final >> $(SIGNOFF_FAILED)
 $(MAKE) cdc-status || echo cdc-status >> $(SIGNOFF_FAILED)
 @if test -e $(SIGNOFF_FAILED); then echo "failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 @echo "sign-off command and own checks passed"
 endef
 
-# Each part signs off in its own build folder, as its released base with the change of rtl/ in
-# metal: the 1066.7 MHz part under signoff/tpe_eco.toml and the 1200 MHz grade under
-# signoff/tpe_1200_eco.toml. make signoff runs both, and fails if either fails.
-SIGNOFF_BUILD  := metal-eco
-SIGNOFF_CONFIG  = $(ECO_SIGNOFF)
+# The final netlist of the part proved equal to the RTL by the equivalence checker, every compare point
+# included, where the sign-off command's rtl check leaves the array's part_q to random cycles
+.PHONY: equivalence-final
+equivalence-final:
+	$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(FINAL_NETLIST)
 
-.PHONY: signoff-part
-signoff-part: $(SIGNOFF_BUILD)
+ifeq ($(GRADE),1200)
+SIGNOFF_BUILD := gds views
+else
+SIGNOFF_BUILD := frozen-base gds views
+endif
+SIGNOFF_CONFIG = $(LEVEL_CONFIG)
+
+.PHONY: signoff-part signoff-frozen-start
+signoff-frozen-start:
+	@if [ "$(GRADE)" = 1200 ]; then \
+		test -s build/tpe/final.def || { echo "sign-off of the grade: FAIL no final DEF of the 1066.7 MHz part in build/tpe"; exit 1; }; \
+	fi
+
+signoff-part: $(SIGNOFF_BUILD) signoff-frozen-start
 	rm -f $(SIGNOFF_FAILED)
 	unset MAKEFLAGS MFLAGS MAKELEVEL; $(call run_signoff,$(SIGNOFF_CONFIG),-j $(SIGNOFF_JOBS),$(LOG_DIR)/signoff.log) \
 		|| echo "sign-off command" >> $(SIGNOFF_FAILED)
@@ -337,31 +357,3 @@ signoff:
 		$(MAKE) --no-print-directory signoff-part GRADE=$$grade || { status=1; echo "sign-off of part $$grade: FAIL"; }; \
 	done; \
 	exit $$status
-
-respin-signoff: gds views
-	rm -f $(SIGNOFF_FAILED)
-	unset MAKEFLAGS MFLAGS MAKELEVEL; $(call run_signoff,$(LEVEL_CONFIG),-j $(SIGNOFF_JOBS),$(LOG_DIR)/signoff.log) \
-		|| echo "sign-off command" >> $(SIGNOFF_FAILED)
-	$(own_checks)
-
-# The all-layer respin of the RTL of record, run once for the record: the whole flow of the part from a
-# copy of the committed sources, in a folder of its own, signed off with signoff/tpe.toml or
-# signoff/tpe_1200.toml. The grade's configuration holds its pins and outline to the block of record,
-# so the copy takes the final DEF of the block of record from this tree's build/tpe.
-RESPIN_SOURCE := build/respin$(if $(filter 1200,$(GRADE)),_1200)/src
-
-.PHONY: respin respin-signoff
-respin:
-	@test -z "$$(git status --porcelain)" \
-		|| { echo "respin refused: the work tree is not clean"; git status --short | head -n 20; exit 1; }
-	rm -rf $(RESPIN_SOURCE)
-	mkdir -p $(RESPIN_SOURCE)
-	git archive HEAD | tar -x -C $(RESPIN_SOURCE)
-	git rev-parse HEAD > $(RESPIN_SOURCE)/.commit
-	if [ "$(GRADE)" = 1200 ]; then \
-		test -s build/tpe/final.def || { echo "respin refused: no final DEF of the block of record in build/tpe"; exit 1; }; \
-		mkdir -p $(RESPIN_SOURCE)/build/tpe; cp build/tpe/final.def $(RESPIN_SOURCE)/build/tpe/final.def; \
-	fi
-	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES $(MAKE) --no-print-directory -C $(RESPIN_SOURCE) \
-		respin-signoff GRADE=$(GRADE) THREADS=$(THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS) 2>&1 \
-		| tee $(RESPIN_SOURCE)/../respin.log

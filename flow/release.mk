@@ -9,10 +9,10 @@ RELEASE_DRY     := $(findstring n,$(firstword -$(MAKEFLAGS)))
 CLOCK_CORNERS ?= slow fast
 CLOCK_TARGETS := $(addprefix measure-clock-,slow fast)
 
-.PHONY: measure-built measure-slices measure-slvt measure-utilisation measure-spares measure-clock $(CLOCK_TARGETS) \
+.PHONY: measure-built measure-slices measure-slvt measure-utilisation measure-spares measure-hold-cells measure-clock $(CLOCK_TARGETS) \
 	check-floorplan-built
 
-measure-built: measure-slices measure-slvt measure-utilisation measure-spares measure-clock
+measure-built: measure-slices measure-slvt measure-utilisation measure-spares measure-hold-cells measure-clock
 
 measure-slices:
 	mkdir -p $(MEASURE_DIR)
@@ -31,6 +31,12 @@ measure-spares:
 	mkdir -p $(MEASURE_DIR)
 	$(PYTHON) scripts/spares.py check --def $(FINAL_DEF) --spares $(SPARE_LIST) --settings $(PNR_SETTINGS) \
 		| tee $(MEASURE_DIR)/spares.txt
+
+# Hold cells by the class of the endpoint they serve, for the record (the plan's budgets are targets,
+# which the run record and the README compare)
+measure-hold-cells:
+	mkdir -p $(MEASURE_DIR)
+	$(PYTHON) scripts/hold_cells.py $(FINAL_NETLIST) | tee $(MEASURE_DIR)/hold_cells.txt
 
 measure-clock: $(addprefix measure-clock-,$(CLOCK_CORNERS))
 
@@ -53,36 +59,33 @@ release-model-compare: model-compare
 
 release-scan-chains: $(SCAN_CHAIN_VIEW) views-cases
 
-# The changed block of 1.5 is the tape-out database of its part: its final DEF and netlist must be the
-# ones whose digests were recorded beside those of its base
+# Each part of 1.6 is a new base for later metal-only changes: its final DEF and netlist must be the
+# ones whose digests were recorded beside those of the earlier bases
 ifeq ($(GRADE),1200)
-RELEASE_BLOCK_RECORD := eco/grade_1_5.sha256
+RELEASE_BASE_RECORD := eco/grade_1_6.sha256
 else
-RELEASE_BLOCK_RECORD := eco/block_1_5.sha256
+RELEASE_BASE_RECORD := eco/base_1_6.sha256
 endif
 
-.PHONY: release-block-record
-release-block-record:
-	$(PYTHON) scripts/eco_base.py check --base $(BUILD_DIR) --record $(RELEASE_BLOCK_RECORD)
-
-# The layers and wires that the change touched, against the base
-.PHONY: release-eco-record
-release-eco-record: eco-masks eco-wires
+.PHONY: release-base-record
+release-base-record:
+	$(PYTHON) scripts/eco_base.py check --base $(BUILD_DIR) --record $(RELEASE_BASE_RECORD)
 
 # Release steps in order. Each writes its output to $(RELEASE_DIR)/STEP.log and its verdict lines
 # to verdicts.txt. release-checks runs our checks alone, on a build that is already there.
-# Each part is its released base with the change of rtl/ in metal: the 1066.7 MHz part on the block
-# of record of 1.3, the 1200 MHz grade on the grade base of 1.4.
-RELEASE_BUILD_TARGETS := metal-eco
-RELEASE_CONFIG         = $(ECO_SIGNOFF)
+# Release 1.6 builds each part by the whole flow from rtl/: the 1066.7 MHz part with the base of 1.2
+# that its frozen checks start from, and the grade, whose frozen checks start from the part's final
+# DEF, after it. The metal-only trials run on each new base before its digests are checked.
+RELEASE_BUILD_TARGETS := $(SIGNOFF_BUILD)
+RELEASE_CONFIG         = $(LEVEL_CONFIG)
 RELEASE_CHECKS        := measure-built scan-flush four-state check-floorplan-built drain-access capture-timing \
-	release-model-compare release-scan-chains release-eco-record eco-paths cdc-status release-block-record
+	release-model-compare release-scan-chains equivalence-final cdc-status eco-trials release-base-record
 RELEASE_NETLIST_STEPS := scan-flush four-state
-RELEASE_VERDICTS := ^(SIGNOFF |slice distance:|SLVT share:|utilisation:|spare check:|clock tree at|scan flush|four-state check|check_floorplan:|scan chains:|drain SRAM access:|capture timing: (slow|fast) PASS|[0-9]+ differences over|eco (base|patch|change|masks|wires):|eco trial [^ ]+:|eco paths:|spare eco:|masks to order:|cdc status:|clk [0-9.]+ ns, pclk phase)
+RELEASE_VERDICTS := ^(SIGNOFF |slice distance:|SLVT share:|utilisation:|spare check:|cells [0-9]+, hold cells|clock tree at|scan flush|four-state check|check_floorplan:|scan chains:|drain SRAM access:|capture timing: (slow|fast) PASS|[0-9]+ differences over|eco (base|patch|change|masks|wires):|eco trial [^ ]+:|eco paths:|spare eco:|masks to order:|cdc status:|clk [0-9.]+ ns, pclk phase)
 
 .PHONY: release release-part release-ready release-steps release-checks release-build release-signoff release-summary
 
-release-steps: RELEASE_RUN = release-build release-signoff $(RELEASE_CHECKS)
+release-steps: RELEASE_RUN = release-build signoff-frozen-start release-signoff $(RELEASE_CHECKS)
 release-checks: RELEASE_RUN = $(RELEASE_CHECKS)
 
 # A dry run (make -n) goes through every step without writing a log
@@ -117,7 +120,7 @@ release-signoff:
 	grep '^SIGNOFF ' $(LOG_DIR)/signoff_release.log | tail -n 1 | grep -q '^SIGNOFF PASS '
 
 # A release starts from a committed tree and an empty build folder for each part
-RELEASE_FOLDERS := build/tpe build/tpe_1200
+RELEASE_FOLDERS := build/tpe build/tpe_1200 build/base_1_2 build/tpe_trials build/tpe_1200_trials
 
 release-ready:
 	@test -z "$$(git status --porcelain)" \

@@ -1,7 +1,7 @@
 # Sign-off of the 1200 MHz speed grade of the tpe hard macro, the entries that its full flow
-# (tpe_1200.toml) and its metal-only change (tpe_1200_eco.toml) share. The limits come from the
+# (tpe_1200.toml) and any metal-only change of it share. The limits come from the
 # specification (tpe_1200.limits.toml); what follows names the grade's files, and otherwise holds what
-# signoff/tpe.toml holds for the 1066.7 MHz part, as the grade is the same block at a faster clk.
+# signoff/tpe_common.toml holds for the 1066.7 MHz part, as the grade is the same block at a faster clk.
 # It has no [frozen] table, since each configuration that includes it holds its layout to a
 # different start.
 include = "signoff/tpe_1200.limits.toml"
@@ -144,11 +144,13 @@ max = 5.01
 figure = "placed_cells"
 max = 50000
 
-# The 37.7 mW of the part's 53.7 mW budget that is not the SRAMs' fixed 16 mW, scaled by
-# 1200 / 1066.7, plus those 16 mW (specification, section "Speed grade of 1200 MHz")
+# Release 1.6: at most the figure measured on release 1.5 (56.60 mW; the goal of releases 1.4 and 1.5
+# was 58.4 mW, the 37.7 mW of the part's 53.7 mW budget that is not the SRAMs' fixed 16 mW, scaled by
+# 1200 / 1066.7, plus those 16 mW), so that the hold cells recovered are not paid for elsewhere
+# (specification, sections "Speed grade of 1200 MHz" and "Next all-layer tape-out, release 1.6")
 [[goal]]
 figure = "power_mw"
-max = 58.4
+max = 56.60
 
 # Room for the chip's flat timing: 3% of the period in func at SS, hold in every mode and corner
 [[goal]]
