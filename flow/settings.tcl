@@ -178,7 +178,11 @@ set scan_sync_first_stage {\mstage1_q\M}
 set cts_trunk_levels 2
 set cts_trunk_kept_levels 2
 set cts_trunk_cell BUFx16f_ASAP7_75t_L
-set cts_buffer_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# The tree's buffers are BUFx4 and BUFx8 (release 1.6): with the BUFx12f as well the tree builder
+# took it for most leaves on the first builds of 1.6, whose clock networks drew 7.53 mW on the
+# 1066.7 MHz part (53.03 mW in all, over the 52.62 mW of 1.5) and 56.83 mW in all on the grade.
+# Without it the same builds drew 51.26 and 55.70 mW.
+set cts_buffer_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set cts_root_cell BUFx16f_ASAP7_75t_L
 # Clock gates drive their registers without buffers: sizes tried in order, until the slowest edge
 # at the gate's registers is within cts_gate_slew at SS (50 ps is about 33 ps at typical, where
@@ -233,8 +237,10 @@ set cell_budget_total 50000
 # setup slack at SS on every path they launch take the RVT master of their size after the tree
 set cts_slow_launch_setup 100.0
 
-# Timing repair, in ps on top of the SDC uncertainty
-set repair_setup_margin 10.0
+# Timing repair, in ps on top of the SDC uncertainty. The tree of BUFx4 and BUFx8 is deeper and the
+# derate of its unshared part longer: at 10 ps the first such build came to +33.7 ps at SS against the
+# +30 ps goal (a drain path, product_cross_q to square_sum_q), so repair aims above the goal.
+set repair_setup_margin 38.0
 # Hold is repaired to the same margin after the tree, at global route and on the routed block, so
 # that an endpoint lifted to a lower margin early is not lifted again with a second cell at the end.
 set repair_hold_margin 9.0

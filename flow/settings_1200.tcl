@@ -14,11 +14,9 @@ set fp_frozen_plan flow/plan_release_1_2.json
 # the line-bank SRAM inputs that they launch, and its BUFx12f leaf was the earliest clk sink
 # (272.0 ps at SS against a mean of 319.0 ps), 56.6 ps before the latest.
 set cts_scan_sibling_leaves 1
-# The tree's buffers at the grade are BUFx4 and BUFx8: left the BUFx12f as well, the tree builder took
-# it for 280 of 483 buffers on the first builds of release 1.6, whose clock buffers drew 5.97 mW
-# against the 5.31 mW of 1.5, and the grade came to 56.83 mW on its workload, over the 56.60 mW of 1.5.
-# Without it the same build drew 55.70 mW. The spread trim may still take a buffer to BUFx16f.
-set cts_buffer_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+# The tree's buffers are BUFx4 and BUFx8 as on the 1066.7 MHz part: left the BUFx12f as well, the tree
+# builder took it for 280 of 483 buffers on the first grade builds of release 1.6, whose clock buffers
+# drew 5.97 mW against the 5.31 mW of 1.5.
 
 # Timing repair
 # The grade's goal is +25 ps of setup at SS, so repair aims a little above it
