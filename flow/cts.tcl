@@ -532,6 +532,9 @@ if {[info exists cts_spread_target]} {
   free_test_controls
   set trim_rounds 0
   set trim_swaps 0
+  set trim_history {}
+  set best_spread 1e9
+  set best_round 0
   while 1 {
     estimate_parasitics -placement
     set arrivals {}
@@ -544,6 +547,10 @@ if {[info exists cts_spread_target]} {
     set spread [expr {$latest - $earliest}]
     puts [format "clock spread trim %d: %.1f ps by the estimate (%.1f to %.1f), target %.1f" \
       $trim_rounds $spread $earliest $latest $cts_spread_target]
+    if {$spread < $best_spread} {
+      set best_spread $spread
+      set best_round $trim_rounds
+    }
     foreach {label item} [list earliest [lindex $arrivals 0] latest [lindex $arrivals end]] {
       lassign $item arrival pin
       set driver [clock_driver $pin]
@@ -609,6 +616,7 @@ if {[info exists cts_spread_target]} {
     if {[dict size $swaps] == 0} {
       break
     }
+    set done {}
     dict for {driver change} $swaps {
       lassign $change master next
       $driver swapMaster [$db findMaster $next]
@@ -618,10 +626,25 @@ if {[info exists cts_spread_target]} {
           continue
         }
       }
+      lappend done [list $driver $master]
       incr trim_swaps
     }
+    lappend trim_history $done
   }
-  puts "clock spread trim: $trim_swaps cells resized in $trim_rounds rounds"
+  # A round can make a sibling of the leaves it takes up the latest sink, so the trim may swing: the
+  # rounds after the best one are undone, last first
+  if {$best_round < $trim_rounds} {
+    for {set round [expr {$trim_rounds - 1}]} {$round >= $best_round} {incr round -1} {
+      foreach item [lreverse [lindex $trim_history $round]] {
+        lassign $item driver master
+        $driver swapMaster [$db findMaster $master]
+        incr trim_swaps -1
+      }
+    }
+    estimate_parasitics -placement
+    puts [format "clock spread trim: back to round %d, %.1f ps by the estimate" $best_round $best_spread]
+  }
+  puts "clock spread trim: $trim_swaps cells resized in $best_round rounds"
 }
 
 # Wider and further spaced wires on the trunk, which runs up to 100 um between cells

@@ -142,19 +142,20 @@ set place_density 0.60
 # input), a control qualified or inverted, a constant changed. Inputs are tied low, outputs open.
 set spare_prefix spare_
 # Release 1.6 places the 529 spares anew: the change of 1.3 alone spent the drain's spare flops on
-# the block of record (38.0 um from a free one), so the grid clusters give up a gate of each kind
-# but the flops for clusters spread over the drain and the crossings, which hold four flops each,
-# and every grid and spread cluster holds a delay cell for a hold fix in metal. The ECO patch never
-# maps logic onto a delay cell.
+# the block of record (38.0 um from a free one), so the grid clusters give up their tie-high cell
+# (the control clusters keep seven) for three clusters spread over the drain and the crossing, each
+# with four flops and two delay cells for a hold fix in metal. The ECO patch never maps logic onto a
+# delay cell. A first mix that took a NAND2, a NOR2 and the OAI21 from each grid cluster left the
+# drain trial short of them (7 NAND2 and no OAI21 free), and it joined far spares.
 set spare_masters {flop SDFHx1_ASAP7_75t_L inv INVx1_ASAP7_75t_L buf BUFx2_ASAP7_75t_L
   nand2 NAND2x1_ASAP7_75t_L nor2 NOR2x1_ASAP7_75t_L and2 AND2x2_ASAP7_75t_L or2 OR2x2_ASAP7_75t_L
   aoi21 AOI21x1_ASAP7_75t_L oai21 OAI21x1_ASAP7_75t_L xor2 XOR2x1_ASAP7_75t_L
   tielo TIELOx1_ASAP7_75t_L tiehi TIEHIx1_ASAP7_75t_L delay HB2xp67_ASAP7_75t_L}
-set spare_cluster {tielo 1 flop 2 inv 2 nand2 1 nor2 1 aoi21 1 delay 1}
+set spare_cluster {tielo 1 flop 2 inv 2 nand2 2 nor2 2 aoi21 1 oai21 1}
 set spare_control_cluster {tielo 1 tiehi 1 flop 4 inv 3 nand2 2 nor2 2 and2 1 or2 1 aoi21 1 oai21 1 xor2 1 buf 1}
 set spare_control_modules {u_apb u_cdc u_sequencer u_param_in u_pixel_in u_drain u_norm}
-set spare_module_clusters {u_drain 6 u_cdc 2 u_apb 1}
-set spare_module_cluster {tielo 1 flop 4 inv 2 nand2 1 nor2 1 aoi21 1 delay 1}
+set spare_module_clusters {u_drain 2 u_cdc 1}
+set spare_module_cluster {tielo 1 flop 4 inv 1 nand2 1 nor2 1 oai21 1 delay 2}
 set spare_grid_pitch 40.0
 set spare_grid_rows 3
 set spare_cluster_rows 4
@@ -206,7 +207,7 @@ set cts_raised_gate_slew 75.0
 # read up to 6 ps over the routed block, rounds, and the slowest edge at SS allowed at the registers of
 # a raised gate that it takes down a size (85 ps is about 56 ps at typical, where sign-off allows 60)
 set cts_spread_target 46.0
-set cts_spread_rounds 8
+set cts_spread_rounds 16
 set cts_raised_gate_slew_max 85.0
 # Sizes that the trim takes leaf and branch buffers through: the tree's own, and one larger, since the
 # latest sinks of the first grade builds sat behind branch buffers of the tree's largest size
