@@ -44,16 +44,16 @@ ECO_WORK        := $(ECO_BUILD)/eco
 ECO_EDITS       := $(ECO_WORK)/edits.tsv
 SPARE_ECO_DB    := $(ECO_BUILD)/5_4_spare_eco.odb
 ECO_CHAIN_LIST  := $(ECO_BUILD)/scan_chains_eco.tsv
-# At the 1200 MHz grade's period the spare routes set the timing. Its patch moves and swaps the used
-# spares after the nearest-first layout, which leaves long joins, and puts a spare buffer on each tap
-# of a base net with less than ECO_TAP_SLACK ps of setup slack at SS, since the new wires slowed
-# such a net by up to 140 ps in a trial. The slack comes from the base's own timing.
+# The spare routes set the timing of a change. The patch moves and swaps the used spares after the
+# nearest-first layout, which leaves long joins, and puts a spare buffer on each tap of a base net
+# with less than ECO_TAP_SLACK ps of setup slack at SS, since the new wires slowed such a net by up
+# to 140 ps in a trial at the grade. The slack comes from the base's own timing. Release 1.6 takes
+# this on the 1066.7 MHz part too: without it, the drain trial on a first base of 1.6 joined a drain
+# register to a spare flop of a grid cluster at the west end (c01) and missed setup by 177 ps.
 ECO_BASE_SLACK := $(ECO_WORK)/base_slack.tsv
 ECO_TAP_SLACK  ?= 150
-ifeq ($(GRADE),1200)
 ECO_PATCH_OPTIONS ?= --swaps --base-slack $(ECO_BASE_SLACK) --tap-slack $(ECO_TAP_SLACK)
 ECO_PATCH_INPUTS  := eco-base-slack
-endif
 ECO_PATCH_OPTIONS += $(if $(ECO_PRIOR_MAP),--prior-map $(ECO_PRIOR_MAP))
 
 # The base's digests were recorded from a build at four threads, and a run repeats exactly only at

@@ -85,7 +85,7 @@ RELEASE_VERDICTS := ^(SIGNOFF |slice distance:|SLVT share:|utilisation:|spare ch
 
 .PHONY: release release-part release-ready release-steps release-checks release-build release-signoff release-summary
 
-release-steps: RELEASE_RUN = release-build signoff-frozen-start release-signoff $(RELEASE_CHECKS)
+release-steps: RELEASE_RUN = release-build release-built release-wait-part signoff-frozen-start release-signoff $(RELEASE_CHECKS)
 release-checks: RELEASE_RUN = $(RELEASE_CHECKS)
 
 # A dry run (make -n) goes through every step without writing a log
@@ -108,7 +108,10 @@ release-steps release-checks:
 		exit 1; \
 	done
 
-release-build: $(RELEASE_BUILD_TARGETS)
+# The base of 1.2 builds beside the part (two jobs); each layout stage keeps its own thread count, so
+# the results are those of a build alone
+release-build:
+	$(MAKE) --no-print-directory -j 2 $(RELEASE_BUILD_TARGETS)
 
 # Nothing may be open in a release, so only a plain PASS will do. The run compares its figures with
 # runs/signoff.csv, which a run of its own (signoff run --record) writes beforehand on the same
@@ -135,13 +138,37 @@ release-ready:
 RELEASE_TIMER = $(if $(RELEASE_DRY),,/usr/bin/time -v -o $(RELEASE_DIR)/time.txt)
 
 # Both parts, each timed on its own, and the release passes only if both do
+# Both parts side by side, each timed on its own with its output in build/release_PART.log, and the
+# release passes only if both do. The grade's sign-off starts from the 1066.7 MHz part's final DEF, so
+# its steps wait for that part's build (release-wait-part) before they sign off.
 release: release-ready
 	status=0; \
-	for grade in 1066 1200; do \
-		$(MAKE) --no-print-directory release-part GRADE=$$grade || status=1; \
-	done; \
-	cat $(foreach folder,$(RELEASE_FOLDERS),$(folder)/reports/release.txt); \
+	$(MAKE) --no-print-directory release-part GRADE=1066 > build/release_1066.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory release-part GRADE=1200 > build/release_1200.log 2>&1 & second=$$!; \
+	wait $$first || status=1; wait $$second || status=1; \
+	cat build/tpe/reports/release.txt build/tpe_1200/reports/release.txt; \
 	exit $$status
+
+# Marks the part's build done, and for the grade waits up to RELEASE_WAIT_S for the 1066.7 MHz part's
+PART_RELEASE_DIR := build/tpe/release
+RELEASE_WAIT_S   ?= 7200
+
+.PHONY: release-built release-wait-part
+release-built:
+	touch $(RELEASE_DIR)/built
+
+release-wait-part:
+	@if [ "$(GRADE)" = 1200 ]; then \
+		waited=0; \
+		while [ ! -e $(PART_RELEASE_DIR)/built ]; do \
+			test ! -e $(PART_RELEASE_DIR)/failed \
+				|| { echo "release of the grade: FAIL the 1066.7 MHz part stopped at $$(cat $(PART_RELEASE_DIR)/failed)"; exit 1; }; \
+			test $$waited -lt $(RELEASE_WAIT_S) \
+				|| { echo "release of the grade: FAIL no build of the 1066.7 MHz part after $$waited s"; exit 1; }; \
+			sleep 30; waited=$$((waited + 30)); \
+		done; \
+		echo "release of the grade: the 1066.7 MHz part's build is done, after $$waited s"; \
+	fi
 
 release-part:
 	mkdir -p $(RELEASE_DIR) $(dir $(RELEASE_SUMMARY))
