@@ -49,15 +49,13 @@ module tpe #(
     logic prst;
     logic prst_core;
     logic prst_released;
-    logic core_released;
-    logic apb_core_released;
 
     tpe_reset_sync u_reset_core (
         .clk       (clk),
         .reset_n   (rst_n),
         .scan_mode (scan_mode),
         .rst       (rst),
-        .released  (core_released)
+        .released  ()
     );
 
     tpe_reset_sync u_reset_apb_core (
@@ -65,7 +63,7 @@ module tpe #(
         .reset_n   (presetn),
         .scan_mode (scan_mode),
         .rst       (rst_apb),
-        .released  (apb_core_released)
+        .released  ()
     );
 
     tpe_reset_sync u_reset_apb (
@@ -371,8 +369,6 @@ module tpe #(
         .clk             (clk),
         .rst             (rst),
         .rst_apb         (rst_apb),
-        .released        (core_released),
-        .apb_released    (apb_core_released),
         .stripe_start    (stripe_start),
         .err_pix_framing (err_pix_framing),
         .err_pix_order   (err_pix_order),

@@ -20,8 +20,6 @@ module tpe_cdc (
     input  logic        clk,
     input  logic        rst,
     input  logic        rst_apb,
-    input  logic        released,
-    input  logic        apb_released,
     input  logic        stripe_start,
     input  logic        err_pix_framing,
     input  logic        err_pix_order,
@@ -195,12 +193,9 @@ module tpe_cdc (
     end
 
     // A request seen while the core is in reset must not load the reset state, since the APB side
-    // may still take this snapshot through the acknowledge already in its synchronizer. The enable
-    // reads the two reset synchronizers' outputs in clk, which are ~core_clear in functional mode,
-    // rather than core_clear, which reaches the reset pins through the scan bypass: an enable of clk
-    // registers alone is timed, so synthesis puts these bits behind a clock gate.
+    // may still take this snapshot through the acknowledge already in its synchronizer
     always_ff @(posedge clk) begin
-        if (status_send & released & apb_released) begin
+        if (status_send & ~core_clear) begin
             status_hold_flags_q <= flags_q;
             status_hold_rows_q  <= rows_q;
         end
