@@ -16,7 +16,11 @@ set fp_frozen_plan flow/plan_release_1_2.json
 set cts_scan_sibling_leaves 1
 # The tree's buffers are BUFx4 and BUFx8 as on the 1066.7 MHz part: left the BUFx12f as well, the tree
 # builder took it for 280 of 483 buffers on the first grade builds of release 1.6, whose clock buffers
-# drew 5.97 mW against the 5.31 mW of 1.5.
+# drew 5.97 mW against the 5.31 mW of 1.5. With the RTL of 1.5 and clusters of 40 um, its tree came to
+# 89.6 ps of spread by the placement estimate, which the trim took no lower than 66 ps (the ring's
+# gates and leaves at their largest); clusters of 30 um gave 53.9 ps, trimmed to 44.5 ps (46.6 ps on
+# the routed block, 55.60 mW). BUFx8 and BUFx12f alone gave 41.6 ps at 57.30 mW.
+set cts_cluster_diameter 30
 
 # Timing repair
 # The grade's goal is +25 ps of setup at SS, so repair aims a little above it
@@ -26,7 +30,7 @@ set repair_setup_margin 28.0
 # Placed cells by class after the clock tree (scripts/cell_budget.py), and what the routed stages
 # still add, mostly hold cells: 1,644 on the trial layout of these settings. The flow stops after the
 # clock tree if a class or the sum with the reserve is over, before hold cells are spent.
-set cell_budget {logic 44000 repair 2600 hold 1200 clock 600 spares 529}
+set cell_budget {logic 44000 repair 2800 hold 1200 clock 600 spares 529}
 set cell_budget_reserve 2000
 set cell_budget_total 50000
 
