@@ -34,6 +34,22 @@ proc free_test_controls {} {
   set scan_enable [get_ports scan_en]
   set_input_delay {*}[at_mean_arrival clk] -min 0.0 $scan_enable
   set_input_delay {*}[at_mean_arrival pclk] -min 0.0 -add_delay $scan_enable
+  sram_hold_uncertainty
+}
+
+# Where the settings give sram_hold_uncertainty, the repairs time hold at the SRAM clock pins with that
+# uncertainty instead of the SDC's, since sign-off reads the SRAM input hold from the typical-only
+# view below the flow's own figure. The sign-off and the hand-off constraints keep the SDC's.
+proc sram_hold_uncertainty {} {
+  global sram_hold_uncertainty sram_master
+  if {![info exists sram_hold_uncertainty]} {
+    return
+  }
+  set pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $sram_master" *] -filter "lib_pin_name == clk"]
+  if {[llength $pins] == 0} {
+    error "no clock pin of a $sram_master to time with its own hold uncertainty"
+  }
+  set_clock_uncertainty -hold $sram_hold_uncertainty $pins
 }
 
 # Slower launching registers

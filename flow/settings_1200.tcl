@@ -25,10 +25,11 @@ set cts_cluster_diameter 30
 # Timing repair
 # The grade's goal is +25 ps of setup at SS, so repair aims a little above it
 set repair_setup_margin 28.0
-# The routed block is repaired to 12 ps of hold: at 9 ps the first grade build of release 1.6 came to
-# +9.2 ps in the flow and +6.4 ps at sign-off at FF, on a pixel register into a line-bank SRAM's data
-# pin, whose hold sign-off reads from the typical-only view (the 2.4 ps of the 1066.7 MHz part)
-set eco_hold_margin 12.0
+# The repairs time hold at the SRAM clock pins with 11.5 ps of uncertainty instead of 8 ps: a grade
+# build of release 1.6 came to +9.2 ps of hold in the flow and +6.4 ps at sign-off at FF, on a pixel
+# register into a line-bank SRAM's data pin, whose hold sign-off reads from the typical-only view.
+# Repaired to 12 ps everywhere instead, the same build took 2,645 hold cells against 2,121.
+set sram_hold_uncertainty 11.5
 
 # Cell budget
 # Placed cells by class after the clock tree (scripts/cell_budget.py), and what the routed stages
