@@ -223,6 +223,12 @@ eco-cases:
 	$(call eco_trial_verdict,unreached,$(ECO_TRIAL_CASES)/slow.log,$(ECO_TRIAL_CASES)/fast.log,$(ECO_TRIAL_CASES)/eco_patch.log,$(ECO_TRIAL_CASES)/5_4_spare_eco.rpt,$(ECO_TRIAL_CASES)/spares_unused.txt) \
 		> $(ECO_CASES_DIR)/trial_unreached.txt
 	grep -qx "eco trial unreached: FAIL no distance to a free spare flop" $(ECO_CASES_DIR)/trial_unreached.txt
+	$(MAKE) --no-print-directory eco-trials-judge ECO_TRIAL_DIR=$(ECO_TRIAL_CASES)/judge_missed ECO_TRIALS="row_seen drain_under" \
+		> $(ECO_CASES_DIR)/judge_missed.txt
+	grep -qx "target missed: eco trial drain_under: FAIL setup +12.8 ps at SS (at least +30.0)" $(ECO_CASES_DIR)/judge_missed.txt
+	$(MAKE) --no-print-directory eco-trials-judge ECO_TRIAL_DIR=$(ECO_TRIAL_CASES)/judge_stopped ECO_TRIALS="row_seen drain_under" \
+		> $(ECO_CASES_DIR)/judge_stopped.txt 2>&1 && exit 1 || true
+	grep -qx "eco trials: FAIL a trial gave no figures" $(ECO_CASES_DIR)/judge_stopped.txt
 	@echo "eco cases: PASS"
 
 # Worst setup and hold through the used spares, at each corner in a session of its own. On a base

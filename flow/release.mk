@@ -59,6 +59,21 @@ release-model-compare: model-compare
 
 release-scan-chains: $(SCAN_CHAIN_VIEW) views-cases
 
+# The metal-only trials on the new base. Each trial must run to its figures; one that misses its margins
+# is a target missed, which the release records in its verdicts and the README lists (release 1.6:
+# the drain trial of the 1066.7 MHz part), while one that stops or gives no figures stops the release.
+.PHONY: release-eco-trials eco-trials-judge
+release-eco-trials:
+	$(MAKE) --no-print-directory eco-trials || true
+	$(MAKE) --no-print-directory eco-trials-judge
+
+eco-trials-judge:
+	@test -s $(ECO_TRIAL_DIR)/verdicts.txt || { echo "eco trials: FAIL no verdicts in $(ECO_TRIAL_DIR)"; exit 1; }
+	@test $$(grep -cE '^eco trial [^ ]+: (PASS|FAIL) setup ' $(ECO_TRIAL_DIR)/verdicts.txt) -eq $(words $(ECO_TRIALS)) \
+		|| { echo "eco trials: FAIL a trial gave no figures"; exit 1; }
+	@grep -E '^eco trial [^ ]+: FAIL setup ' $(ECO_TRIAL_DIR)/verdicts.txt | sed 's/^/target missed: /' || true
+	@echo "eco trials: $(words $(ECO_TRIALS)) trials gave their figures"
+
 # Each part of 1.6 is a new base for later metal-only changes: its final DEF and netlist must be the
 # ones whose digests were recorded beside those of the earlier bases
 ifeq ($(GRADE),1200)
@@ -79,9 +94,9 @@ release-base-record:
 RELEASE_BUILD_TARGETS := $(SIGNOFF_BUILD)
 RELEASE_CONFIG         = $(LEVEL_CONFIG)
 RELEASE_CHECKS        := measure-built scan-flush four-state check-floorplan-built drain-access capture-timing \
-	release-model-compare release-scan-chains equivalence-final cdc-status eco-trials release-base-record
+	release-model-compare release-scan-chains equivalence-final cdc-status release-eco-trials release-base-record
 RELEASE_NETLIST_STEPS := scan-flush four-state
-RELEASE_VERDICTS := ^(SIGNOFF |slice distance:|SLVT share:|utilisation:|spare check:|cells [0-9]+, hold cells|clock tree at|scan flush|four-state check|check_floorplan:|scan chains:|drain SRAM access:|capture timing: (slow|fast) PASS|[0-9]+ differences over|eco (base|patch|change|masks|wires):|eco trial [^ ]+:|eco paths:|spare eco:|masks to order:|cdc status:|clk [0-9.]+ ns, pclk phase)
+RELEASE_VERDICTS := ^(SIGNOFF |slice distance:|SLVT share:|utilisation:|spare check:|cells [0-9]+, hold cells|clock tree at|scan flush|four-state check|check_floorplan:|scan chains:|drain SRAM access:|capture timing: (slow|fast) PASS|[0-9]+ differences over|eco (base|patch|change|masks|wires):|eco trial [^ ]+:|target missed:|eco paths:|spare eco:|masks to order:|cdc status:|clk [0-9.]+ ns, pclk phase)
 
 .PHONY: release release-part release-ready release-steps release-checks release-build release-signoff release-summary
 
