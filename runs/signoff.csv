@@ -1,36 +1,36 @@
 name,figure,value
 tpe,bench_row_cycles,65857
 tpe,bench_row_cycles_limit,65859
-tpe,cell_area_um2,8072.89
+tpe,cell_area_um2,8062.65
 tpe,core_area_um2,35709.7
 tpe,core_aspect,5
 tpe,die_area_um2,36809.6
-tpe,excepted_endpoints,1382
+tpe,excepted_endpoints,1466
 tpe,exceptions,10
-tpe,hold_slack_ns,0.012142
+tpe,hold_slack_ns,0.01147
 tpe,max_delays_ns,0.9375
 tpe,period_ns,0.9375
-tpe,power_mw,52.5258
-tpe,setup_slack_ns,0.071889
-tpe,synth_cells,44989
-tpe,timed_endpoints,46529
-tpe,wire_length_um,339608
+tpe,power_mw,51.4664
+tpe,setup_slack_ns,0.071541
+tpe,synth_cells,45159
+tpe,timed_endpoints,46492
+tpe,wire_length_um,336381
 tpe_1200,bench_row_cycles,65857
 tpe_1200,bench_row_cycles_limit,65859
-tpe_1200,cell_area_um2,8004.16
+tpe_1200,cell_area_um2,7936.51
 tpe_1200,core_area_um2,35709.7
 tpe_1200,core_aspect,5
 tpe_1200,die_area_um2,36809.6
-tpe_1200,excepted_endpoints,1386
+tpe_1200,excepted_endpoints,1470
 tpe_1200,exceptions,10
-tpe_1200,hold_slack_ns,0.010645
+tpe_1200,hold_slack_ns,0.011586
 tpe_1200,max_delays_ns,0.8333
 tpe_1200,period_ns,0.8333
-tpe_1200,power_mw,56.5998
-tpe_1200,setup_slack_ns,0.043417
-tpe_1200,synth_cells,43239
+tpe_1200,power_mw,55.5688
+tpe_1200,setup_slack_ns,0.044405
+tpe_1200,synth_cells,43426
 tpe_1200,timed_endpoints,46498
-tpe_1200,wire_length_um,329339
+tpe_1200,wire_length_um,325460
 tpe_1200_eco,bench_row_cycles,65857
 tpe_1200_eco,bench_row_cycles_limit,65859
 tpe_1200_eco,cell_area_um2,8004.16
