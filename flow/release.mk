@@ -157,6 +157,7 @@ RELEASE_TIMER = $(if $(RELEASE_DRY),,/usr/bin/time -v -o $(RELEASE_DIR)/time.txt
 # release passes only if both do. The grade's sign-off starts from the 1066.7 MHz part's final DEF, so
 # its steps wait for that part's build (release-wait-part) before they sign off.
 release: release-ready
+	mkdir -p build
 	status=0; \
 	$(MAKE) --no-print-directory release-part GRADE=1066 > build/release_1066.log 2>&1 & first=$$!; \
 	$(MAKE) --no-print-directory release-part GRADE=1200 > build/release_1200.log 2>&1 & second=$$!; \
