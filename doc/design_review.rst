@@ -9,7 +9,10 @@ each. A fourth covered the status crossing erratum of release 1.5 (ER below),
 read against the plan and the project at release 1.4; it traced the fix through
 ``rst_n`` alone at each phase of the handshake, ``presetn`` alone, both resets,
 back-to-back minimum resets and the scan bypass, and found an allowed response
-in each, so its findings are in how the fix is proved, signed off and run in CI. Each finding has a failing case, its severity, the fix or the
+in each, so its findings are in how the fix is proved, signed off and run in CI. A
+fifth read the plan's section for the all-layer tape-out of release 1.6 (RT
+below) against the requirements and the plan, with the budgets recomputed from
+the plan's figures. Each finding has a failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. Bench runs are named by
 their plusargs (see ``tests/README.rst``).
 
@@ -249,3 +252,54 @@ their plusargs (see ``tests/README.rst``).
        signoff`` and ``make release`` run the full 13,152 cases.
      - The CI step times in the README, and the full sweep's verdict in the
        release record
+   * - RT-1
+     - The section said the power targets were those of 1.5, which read as the
+       goals of 1.5 (53.7 and 58.4 mW), while its table gave 52.6 and 56.6 mW.
+       A grade at 57.0 mW passed one reading and failed the other.
+     - High
+     - One pair, the figures measured on 1.5 (52.62 and 56.60 mW), named beside
+       the goals of 1.5 and the grade respin's 56.75 mW. They are the power
+       goals of ``signoff/tpe_common.toml`` and ``signoff/tpe_1200_common.toml``.
+     - The goals check of ``tpe`` and ``tpe_1200`` under ``--release``, and the
+       release record (``runs/r19_release_1_6.rst``)
+   * - RT-2
+     - The plan quoted 49,812 placed cells from an older build, which with
+       2,000 hold cells puts the grade over 50,000 before any change.
+     - High
+     - The section gives the respins' placed and synthesized counts (48,885 and
+       48,707; 47,505 and 46,232 outside the hold class). The budget by class
+       after the clock tree now stops both parts' flows before hold cells are
+       spent.
+     - The cell budget at the clock tree stage and the placed-cell goal
+   * - RT-3
+     - With every ``clk`` sink in a 50 ps spread, SRAMs clocked about 50 ps
+       early fail it by construction, and so does the sign-off fault that runs
+       it, while an early SRAM clock gains on the read paths and loses on every
+       input path of the eight SRAMs.
+     - High
+     - No early SRAM clock. Our clock check stays on every sink, SRAM clock pins
+       included, and the SRAM input hold is paid in delay cells inside the hold
+       budget.
+     - Our clock check (``make measure-clock``) and the SRAM input paths in the
+       sign-off timing at both corners
+   * - RT-4
+     - The change of 1.3 alone took the block of record from 30 to 38.0 um
+       from a free spare flip-flop, and the plan checked 30 um only before any
+       spare was used and asked the trial to close setup only.
+     - Medium
+     - More spare flip-flops in clusters over the drain and the crossing, delay
+       cells in both parts' mix, and ``make eco-trials`` on each new base, whose
+       verdict now holds setup, hold at SS and FF and the distance from a free
+       spare flip-flop after the trial (``ECO_TRIAL_REACH``, 30 um).
+     - ``make eco-trials`` in ``make release`` on both parts, before the base
+       digests are checked, and its bad cases (``make eco-cases``)
+   * - RT-5
+     - ``tpe_eco`` includes ``tpe`` and carries its own ``[frozen]`` table, so
+       a ``[frozen]`` table in ``tpe`` makes two; at 1.6 the metal-only levels
+       would name bases that only the 1.6 run makes.
+     - Medium
+     - ``tpe``'s common entries are in ``signoff/tpe_common.toml`` without
+       ``[frozen]``; ``signoff/`` holds only ``tpe`` and ``tpe_1200``; the
+       metal-only levels come back with the next metal-only change.
+     - SIGNOFF PASS of ``tpe`` and ``tpe_1200`` under ``--release`` with their
+       frozen checks, and ``signoff lock``

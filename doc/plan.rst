@@ -664,6 +664,161 @@ flip-flop and its load logic were built from spares by the change of 1.3, with
 a select that reads the old enable net. That select moves to the new net as
 well. The change adds no flip-flop.
 
+Release 1.6: all-layer tape-out of both parts
+---------------------------------------------
+
+Release 1.5 ships two changed blocks whose base layers date from 1.2 and 1.4.
+Their RTL, that of 1.5, did not close by the whole flow: the respins recorded
+with it (``runs/r18_release_1_5.rst``) missed hold at FF by 0.15 ps on the
+1066.7 MHz part and went over our 50 ps ``clk`` spread on both parts (52.2 and
+56.6 ps at SS). The block of record carries 2,399 hold cells and the grade
+2,609, and the changes of 1.3 and 1.5 spent the spare flip-flops around the
+drain and the crossing (38.0 um from a free one, against 30 um). A block in
+production folds its metal changes into its next full mask set, with its
+spares restored. Release 1.6 is that revision of both parts: each is built by
+the whole flow from ``rtl/``, in the outline, ports, pins and pin order of the
+block of record, and signed off whole with ``--release``. Every mask layer
+changes. The part drops into the same slot, without the status crossing
+erratum, with STATUS[4] (DRAIN_SAT) in native logic.
+
+What it folds in:
+
+* The RTL of 1.5 (STATUS[4] of 1.3 and the status fix of 1.5) is built as
+  logic, not as spares; ``rtl/`` is that of 1.5.
+* No RTL change. The synthesis report of the RTL of 1.5 leaves the 21 held
+  status bits without a clock gate ("21 with a late or untimed enable"),
+  because their enable reads ``core_clear``, which reaches the reset pins
+  through the scan bypass, and loads them through multiplexers. An enable read
+  from the two ``clk`` reset synchronizers' outputs instead (``released`` of
+  ``u_reset_core`` and ``u_reset_apb_core``, equal to ``~core_clear`` in
+  functional mode) was tried (49b5402): synthesis gated all 21 bits, and the
+  bench, the full status sweep, the property checks and the equivalence check
+  passed, but the synthesized netlist then reached
+  ``u_cdc.cfg_acknowledge_q`` and ``u_cdc.status_acknowledge_q`` from
+  ``presetn`` in functional mode, through an AO221 term of the merged bypass
+  that the ``scan_mode`` constant does not block, and sign-off's crossing check
+  failed the reset crossing. The change was reverted (a2ba1fa), so the 21 bits
+  stay on multiplexers, as in the respins of 1.5. An enable that keeps the fix
+  and the crossing would need the bypass kept apart from the enable's logic.
+
+Closure by class. Each item below comes from the respins' reports or the first
+builds of 1.6, and the run record gives the figures.
+
+* ``clk`` spread. The earliest sinks are the weight registers' gates that the
+  tree stage hangs one level up, so that ``wgt_active_q`` loads
+  ``wgt_shadow_q`` without hold cells, and the latest are registers behind the
+  slowest gates and leaf buffers (the accumulator ring behind ICGx2 at 65 ps of
+  gate slew). Both parts size the gates to 50 ps, the raised gates to their own
+  75 ps bound so that the largest gate serves them without buffers (at 50 ps
+  the grade's respin left all sixteen buffered, unraised, and 406 of their
+  registers took hold cells), and a trim after the tree takes the leaf buffers
+  (or gates) of the latest sinks up a size and the raised gates of the earliest
+  down one, until the placement estimate is within 46 ps. The grade no longer
+  clocks the pixel capture registers early: that saved 139 hold cells on their
+  port inputs but cost 272 on the line-bank SRAM inputs that they launch, and
+  its leaf was the earliest sink of the grade's respin. Our clock check stays
+  on every ``clk`` sink, SRAM clock pins included.
+* SRAM clock. The SRAMs are not clocked early; their input hold is paid in
+  delay cells inside the hold budget, and our clock check holds them to the same
+  50 ps as the registers (the design review's RT-3). Sign-off reads the SRAM
+  input hold from the typical-only view below the flow's own figure (+6.4 ps
+  at sign-off against +9.2 ps in the flow on a grade build), so the grade's
+  repairs time hold at the SRAM clock pins with 11.5 ps of uncertainty instead
+  of 8; the sign-off and hand-off constraints keep 8 ps.
+* Hold. A register that launches a path short of the hold margin and has at
+  least 100 ps of setup on every path takes the RVT master of its size before
+  each hold repair (after the tree, on the global routes and on the routed
+  block), since its longer clock-to-output delay is a fix without a cell; the
+  masters share footprint and pins. Scan chains that leave a leaf go to the
+  leaf that shares the most of the tree with it within 15 um of the nearest
+  register, as the scan links that took hold cells were links between leaves
+  alone. Hold repair takes delay cells, not small buffers.
+* Power. Both trees take BUFx4 and BUFx8 only: with the BUFx12f as well the
+  tree builder took it for most leaves, and the parts drew 53.03 and 56.83 mW
+  against the 52.62 and 56.60 mW of 1.5. The deeper tree costs setup through
+  its derate, so the 1066.7 MHz part's setup repair aims at 38 ps, and the
+  grade's clusters are 30 um, on which its tree of the RTL of 1.5 balances.
+* Cells. The budget by class after the clock tree stops the flow before hold
+  cells are spent, on both parts now.
+
+Spares. Each part places its 529 spares anew. On the 1066.7 MHz part the grid
+clusters give up their tie-high cell (the control clusters keep seven) for
+three clusters of eleven spread over the drain (two) and the crossing (one),
+each with four flip-flops and two delay cells: 106 spare flip-flops against
+94. A first mix that also took a NAND2, a NOR2 and the OAI21 from each grid
+cluster left the drain trial short of them, and it joined far spares. On the
+grade each of the eleven spread clusters holds three flip-flops instead of one
+and a delay cell, with one more fast NAND2 and NOR2 (127 flip-flops against
+105). The ECO patch never maps logic onto a delay cell, which is kept for a
+hold fix made by hand, and on both parts now moves and swaps its spares and
+buffers the taps of base nets under 150 ps of setup slack. The metal-only
+trials run on each new base before its digests are recorded (``make
+eco-trials``): a trial of the size of 1.3's, made in the drain, must close
+setup at +30 ps (1066.7 MHz) or +25 ps (grade) and hold at +8 ps at SS and FF
+through its new cells, and leave every row site within 30 um of a free spare
+flip-flop. The release records a trial that misses a margin as a target
+missed and stops where a trial gives no figures.
+
+Sign-off levels. ``signoff/tpe_common.toml`` holds the entries of the 1066.7
+MHz part that any of its levels shares, without a ``[frozen]`` table, as
+``signoff/tpe_1200_common.toml`` does for the grade. ``tpe`` includes it and
+holds one ``[frozen]`` table: ports, pins, pin order and outline against the
+base of 1.2 inside the block of record of 1.5, rebuilt from its commit by
+``make frozen-base`` and held to ``eco/base.sha256``. ``tpe_1200`` stays frozen
+against ``tpe``'s final DEF. At 1.6 ``signoff/`` holds only these two levels,
+which ``make signoff`` and ``make release`` run. ``tpe_eco`` and
+``tpe_1200_eco`` stay buildable at 8f0f18a and come back, against the digests
+of 1.6 (``eco/base_1_6.sha256`` and ``eco/grade_1_6.sha256``), with the next
+metal-only change; the ECO rules take the base, map and configuration given to
+them. The equivalence checker proves each part's final netlist equal to the
+RTL in ``make signoff`` and ``make release``, every compare point included,
+where the sign-off command's rtl check leaves the array's ``part_q`` to random
+cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Target of release 1.6
+     - 1066.7 MHz part
+     - 1200 MHz grade
+   * - Setup in func at SS, 0.63 V, 100 C, 5% OCV, 28 ps
+     - at least +30 ps at 937.5 ps
+     - at least +25 ps at 833.3 ps
+   * - Hold at SS and FF, 8 ps, every mode
+     - at least +8 ps
+     - at least +8 ps
+   * - ``clk`` spread at SS (our check, every sink)
+     - at most 50 ps
+     - at most 50 ps
+   * - Hold cells
+     - at most 1,500
+     - at most 2,000
+   * - Power on the sustained workload
+     - at most 52.62 mW (measured on 1.5; the goal of 1.5 was 53.7 mW)
+     - at most 56.60 mW (measured on 1.5; the goal of 1.5 was 58.4 mW; the
+       grade's respin drew 56.75 mW)
+   * - Placed cells, the 529 spares included
+     - at most 50,000
+     - at most 50,000
+   * - Farthest row site from a free spare flip-flop, after the trial
+     - at most 30 um
+     - at most 30 um
+   * - SLVT share; IR drop; DRC; signal layers
+     - at most 32%; at most 3%; 0; M2 to M7
+     - the same
+   * - Outline, ports, pins, pin order
+     - those of the block of record
+     - the same
+
+The hold budgets come from the respins' counts: 48,885 and 48,707 placed cells,
+of which 1,380 and 2,475 hold cells, so 47,505 and 46,232 outside the hold
+class; with 1,500 and 2,000 hold cells the parts place about 49,000 and 48,200,
+within the 50,000. Hold cells move by about 300 between similar runs. Both parts
+keep cycles per row within 66,000, the full status sweep at 0 of 13,152
+failing, coverage of at least 90% of lines and branches, and the mutants that
+the limits ask for.
+
 RTL freeze
 ----------
 
