@@ -14,10 +14,12 @@ Parts
 The block comes in two parts for the same slot. They share the RTL, the
 outline, the pins and pin order, the SRAMs and the port budgets, so one LEF
 footprint serves both, and the chip picks the part by the clock of its NPU
-fabric. The figures are those of the release run of release 1.5
-(8f0f18a, ``runs/r18_release_1_5.rst``). Both parts of 1.5 are their bases of
-1.4 with the status crossing fix made in metal, so every figure below equals
-that of 1.4 within the record's rounding.
+fabric. The figures are those of the release run of release 1.6
+(e2b09a2, ``runs/r19_release_1_6.rst``). Release 1.6 is an all-layer
+revision of both parts: every mask layer changes from 1.5, and each part is a
+drop-in for the slot of 1.5, with the same outline, pins and pin order, without
+the status crossing erratum, and with STATUS[4] (DRAIN_SAT) in native logic.
+Its function at the ports equals that of 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -30,43 +32,42 @@ that of 1.4 within the record's rounding.
      - 937.5 ps, 43 ``clk`` and 4 ``pclk`` cycles
      - 833.3 ps, 48 ``clk`` cycles (4 ``pclk`` cycles)
    * - Block
-     - block of record of release 1.3 (the 1.2 base with STATUS[4] in metal)
-       with the status fix in metal
-     - grade base of release 1.4 with the status fix in metal
+     - whole flow from ``rtl/`` (release 1.6), every mask layer new
+     - the same, at 833.3 ps
    * - Views
-     - ``build/tpe/`` (``make metal-eco``)
-     - ``build/tpe_1200/`` (``make GRADE=1200 metal-eco``)
+     - ``build/tpe/`` (``make gds views``)
+     - ``build/tpe_1200/`` (``make GRADE=1200 gds views``)
    * - Sign-off configuration
-     - ``signoff/tpe_eco.toml``
-     - ``signoff/tpe_1200_eco.toml``
+     - ``signoff/tpe.toml``, frozen in ports, pins, pin order and outline
+       against the base of 1.2
+     - ``signoff/tpe_1200.toml``, frozen against the 1066.7 MHz part
    * - Setup in func at SS, hold at SS / FF
-     - +57.0 ps, +30.3 / +12.1 ps
-     - +43.4 ps, +27.1 / +10.6 ps
+     - +71.5 ps, +29.4 / +11.5 ps
+     - +44.4 ps, +29.3 / +11.6 ps
    * - Setup in shift at SS
-     - +225.1 ps
-     - +219.2 ps
+     - +306.8 ps
+     - +234.7 ps
    * - ``clk`` insertion at SS (range), spread at SS
-     - 323 ps (300 to 334), 33.7 ps
-     - 328 ps (305 to 342), 36.7 ps
+     - 337 ps (301 to 350), 49.7 ps
+     - 327 ps (295 to 342), 46.7 ps
    * - Port registers from the mean ``clk`` arrival at SS
-     - within 16.4 ps
-     - within 22.6 ps
+     - within 8.8 ps
+     - within 14.6 ps
    * - Power on the sustained workload, IR drop
-     - 52.6 mW, 0.88%
-     - 56.6 mW, 0.90%
+     - 51.47 mW, 0.90%
+     - 55.57 mW, 0.91%
    * - Placed cells, SLVT share
-     - 49,795, 1.05%
-     - 48,310, 20.76%
+     - 49,869, 2.09%
+     - 48,478, 16.24%
    * - Time per patch row (65,857 cycles)
      - 61.74 us
      - 54.88 us
    * - Spares free for a metal-only change
-     - 413 (digests of the block in ``eco/block_1_5.sha256``)
-     - 527 (``eco/grade_1_5.sha256``)
+     - 529 (digests of the block in ``eco/base_1_6.sha256``)
+     - 529 (``eco/grade_1_6.sha256``)
 
 The sections below give the 1066.7 MHz part's figures where they name a
-release run of release 1.3. The grade's clock tree is built the same way, with
-the leaves of the pixel capture registers one level higher, and its hand-off
+release run of release 1.3. The grade's clock tree is built the same way, and its hand-off
 constraints, model comparison and chain file are written by the same rules
 into ``build/tpe_1200/``. The hand-off SDC of each part holds its own period
 and reference arrivals, so a file of one part must not be used for the other.
@@ -74,10 +75,10 @@ and reference arrivals, so a file of one part must not be used for the other.
 Views
 -----
 
-The block of record is the base of release 1.2 with the changes of releases
-1.3 and 1.5 made in metal and vias alone. ``make metal-eco`` builds it and
-every view from a clean checkout, and ``make signoff`` also runs the sign-off command and our
-checks on them. All paths are under ``build/tpe/``.
+Each part of release 1.6 is built by the whole flow from ``rtl/``. ``make gds
+views`` builds the 1066.7 MHz part and every view from a clean checkout, and
+``make signoff`` also runs the sign-off command and our checks on both parts.
+All paths are under ``build/tpe/`` (``build/tpe_1200/`` for the grade).
 
 The block is timed in two ways. Its own timing, flat or alone, uses the
 netlist, the parasitics of one corner and the hand-off constraints of the mode
@@ -269,12 +270,13 @@ register is read again until a read without ``apb_pslverr`` returns. The wrong
 zero comes only within the first three ``pclk`` edges of a reset, so that read
 is fresh.
 
-Release 1.5 fixes the defect on both parts, in metal and vias alone: the held
-status loads only outside the core reset, the full sweep passes, and no
-software rule is needed. A 1.5 part can be told from an earlier one only by its
-release, since ID and GEOMETRY did not change.
+Release 1.5 fixes the defect on both parts, in metal and vias alone, and
+release 1.6 carries the fix in its base layers: the held status loads only
+outside the core reset, the full sweep passes, and no software rule is needed.
+A 1.5 or 1.6 part can be told from an earlier one only by its release, since ID
+and GEOMETRY did not change.
 
-At sign-off the worst hold slack inside the block is +12.1 ps at FF. Flat
+At sign-off the worst hold slack inside the block is +11.5 ps at FF on the 1066.7 MHz part and +11.6 ps on the grade (release 1.6). Flat
 timing of the chip can read hold inside a block a few picoseconds worse than
 the block alone, so a top that changes the clock arrival at the block's pins
 should rerun flat timing rather than rely on the models.
@@ -664,53 +666,75 @@ after a rising edge of either clock at the block's pins.
 Spare cells and metal-only changes
 ----------------------------------
 
-The block holds 529 spare cells in 40 clusters, about 1% of its placed cells,
-so that a logic change after the base layers are fixed needs only new metal
-and via masks. ``views/spares.tsv`` lists every spare with its master, kind,
+Each part holds 529 spare cells, about 1% of its placed cells, so that a logic
+change after the base layers are fixed needs only new metal and via masks.
+Release 1.6 places them anew on both parts, since the changes of 1.3 and 1.5
+had spent the spare flip-flops around the drain and the crossing of the block
+of record. ``views/spares.tsv`` lists every spare with its master, kind,
 cluster, lower-left corner in micrometres and orientation. Every spare is
 fixed and named ``spare_<cluster>_<kind>_<n>``, so ``spare_*`` finds all of
 them.
 
-.. list-table::
+.. list-table:: Spares of release 1.6
    :header-rows: 1
-   :widths: 18 30 12 40
+   :widths: 16 26 14 14 30
 
    * - Kind
      - Master
-     - Count
+     - 1066.7 MHz
+     - Grade
      - Use
    * - flop
      - SDFHx1_ASAP7_75t_L
-     - 94
+     - 106
+     - 127
      - New register or synchronizer stage, in ``clk`` or ``pclk``
-   * - inv
-     - INVx1_ASAP7_75t_L
-     - 87
+   * - inv, inv_fast
+     - INVx1_ASAP7_75t_L, INVx2_ASAP7_75t_SL
+     - 90, 0
+     - 65, 11
      - Inversion, polarity of a spare flop's QN
-   * - nand2, nor2
-     - NAND2x1, NOR2x1
-     - 80 each
+   * - nand2, nor2 (and the fast ones)
+     - NAND2x1, NOR2x1 (NAND2x2, NOR2x2 SLVT)
+     - 83, 83
+     - 58, 47 (22, 22)
      - A control qualified by another signal
    * - aoi21, oai21
      - AOI21x1, OAI21x1
-     - 40 each
+     - 40, 43
+     - 51, 18
      - An and-or in one stage, such as a set or clear of a sticky bit or a
        new input of a read multiplexer
-   * - and2, or2, xor2, buf
-     - AND2x2, OR2x2, XOR2x1, BUFx2
+   * - and2, or2, xor2, buf (buf_fast)
+     - AND2x2, OR2x2, XOR2x1, BUFx2 (BUFx4 SLVT)
      - 7 each
-     - One in each control unit's cluster
+     - 7 each (11)
+     - One in each control unit's cluster; buffers isolate the taps of base
+       nets with little setup slack
+   * - delay
+     - HB2xp67_ASAP7_75t_L
+     - 6
+     - 11
+     - A hold fix made by hand; the ECO patch never maps logic onto one
    * - tielo, tiehi
      - TIELOx1, TIEHIx1
-     - 40 each
+     - 43, 7
+     - 51, 7
      - A constant changed; each cluster's tie-low cell also holds the
        cluster's spare inputs
 
-Thirty-three clusters of 12 cells lie on a grid of about 40 um along every
-strip of rows, three across the height of the core, and one cluster of 19 lies
-at the middle of each control unit (``u_apb``, ``u_cdc``, ``u_sequencer``,
-``u_param_in``, ``u_pixel_in``, ``u_drain`` and ``u_norm``). No row site is
-more than 23.3 um from a spare flop. The slice columns are kept clear.
+On the 1066.7 MHz part, 33 clusters of 11 cells lie on a grid of about 40 um
+along every strip of rows, three across the height of the core, one cluster of
+19 lies at the middle of each control unit (``u_apb``, ``u_cdc``,
+``u_sequencer``, ``u_param_in``, ``u_pixel_in``, ``u_drain`` and ``u_norm``),
+and three clusters of 11, each with four flops and two delay cells, are spread
+over the drain (two) and the crossing (one). The grade keeps two flops a grid
+cluster and spreads eleven clusters of 15 over the drain, the normalization,
+the crossings and the APB, with SLVT cells of twice the drive. On both parts no
+row site is more than 23.3 um from a spare flop. The slice columns are kept
+clear. The metal-only trials of 1.6 (``runs/r19_release_1_6.rst``) closed the
+small change (``row_seen``) on both parts and missed the margins of the large
+drain change (``drain_under``) on both.
 
 Every input of a spare, a flop's CLK, SE and SI included, is tied to its
 cluster's tie-low net ``spare_<cluster>_low``, and every output is open. An
@@ -761,22 +785,28 @@ new masks for M2 to M6 and V1 to V5, on the grade for M2 to M4 and V1 to V3,
 and no base layer differs. 413 spares are left on the block of record (79
 flip-flops), 527 on the grade.
 
-``make metal-eco`` builds the block of record. It rebuilds its base, the block
-of record of 1.3, from the sources of commit 972cd8e in ``build/base/src``
-(which in turn rebuild the base of 1.2 from 464c9ce) and checks it against the
-digests recorded at that release (``eco/block_1_3.sha256``), takes the change
-as the difference between the base's RTL and ``rtl/``, synthesizes ``rtl/``,
-maps the logic that differs onto the nearest free spares, rewires them on the
-base database, routes only the nets that it touched and writes the database,
-netlist, GDS, SPEF and views under ``build/tpe``. ``make GRADE=1200
-metal-eco`` does the same for the grade on the grade base of 1.4
-(``eco/base_1200.sha256``) into ``build/tpe_1200``. ``signoff/tpe_eco.toml``
-and ``signoff/tpe_1200_eco.toml`` sign each result off against its base, with
-the base layers, placement, pins and outline frozen. The trial change of release 1.2 (``tests/eco/``) stays as
-data.
+Release 1.6 folds both changes into the base layers. ``make metal-eco``, given
+the commit of a released base (``ECO_RELEASE``), the map of the change
+(``ECO_MAP``) and the sign-off configuration of the changed block
+(``ECO_SIGNOFF``), rebuilds the base from its commit and checks it against the
+digests recorded at its release (``eco/base_1_6.sha256`` and
+``eco/grade_1_6.sha256`` for the bases of 1.6), takes the change as the
+difference between the base's RTL and ``rtl/``, synthesizes ``rtl/``, maps the
+logic that differs onto the nearest free spares, moves and swaps them along
+the routes and buffers the taps of base nets with little setup slack, rewires
+them on the base database, routes only the nets that it touched and writes
+the database, netlist, GDS, SPEF and views of the changed block. At 8f0f18a
+the same target rebuilds the changed blocks of 1.5 under
+``signoff/tpe_eco.toml`` and ``signoff/tpe_1200_eco.toml``. The trial change
+of release 1.2 (``tests/eco/``) stays as data.
 
 Power
 -----
+
+Release 1.6 draws 51.47 mW on the sustained workload on the 1066.7 MHz part
+(5.85 mW in the clock network) and 55.57 mW on the grade (6.27 mW), with a
+static drop of 0.90% and 0.91% (release run of e2b09a2). The breakdown below
+is that of release 1.3.
 
 On the sustained workload the block draws 52.6 mW, of which the sign-off
 command puts 25.6 mW in the eight SRAMs (16.0 mW of it the fixed 2.0 mW per

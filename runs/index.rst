@@ -309,3 +309,149 @@ SRAMs excluded. Records are in this folder.
      - 0
      - 7,995
      - :doc:`r18_release_1_5`
+   * - r19
+     - 1.6 (e2b09a2), 1066.7 MHz part, whole flow from the RTL of 1.5
+     - SIGNOFF PASS tpe (record run, then the release)
+     - 49,869
+     - +71.5
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 8,063
+     - :doc:`r19_release_1_6`
+   * - r19
+     - 1.6 (e2b09a2), 1200 MHz grade, whole flow from the RTL of 1.5
+     - SIGNOFF PASS tpe_1200 (record run, then the release)
+     - 48,478
+     - +44.4
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 7,937
+     - :doc:`r19_release_1_6`
+
+Release history
+---------------
+
+Releases 1.0 to 1.4 by the figures of their release runs, as the README gave
+them until release 1.6 (whose README gives 1.5 and 1.6 side by side). Each
+release stays buildable from its commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 13 13 13 14 14 13
+
+   * - Target (specification)
+     - Release 1.0 (194f735)
+     - Release 1.1 (7e4570d)
+     - Release 1.2 (464c9ce)
+     - Release 1.3 (2481543), 1066.7 MHz part of 1.4
+     - Release 1.4, 1200 MHz grade (972cd8e)
+     - Source
+   * - Setup in func at SS, 0.63 V, 100 C, 5% OCV, 28 ps
+     - +58.9 ps at 937.5 ps (shift +304.2)
+     - +52.7 ps at 937.5 ps (shift +290.5)
+     - +71.9 ps (shift +242.2)
+     - +57.0 ps (shift +225.1)
+     - +43.4 ps at 833.3 ps (shift +219.2)
+     - sign-off
+   * - Hold at SS and FF, 8 ps uncertainty, every mode
+     - +28.3 / +11.4 ps
+     - +29.2 / +10.2 ps
+     - +30.3 / +12.1 ps
+     - +30.3 / +12.1 ps
+     - +27.1 / +10.6 ps
+     - sign-off
+   * - Cycles per patch row, time per row
+     - 65,857 (65,859)
+     - 65,857 (65,859 at the supply limit)
+     - 65,857 (65,859)
+     - 65,857 (65,859), 61.74 us
+     - 65,857 (65,859), 54.88 us
+     - bench
+   * - Placed cells, spares included from 1.2
+     - 51,089 (44,963)
+     - 49,362 (45,055 at synthesis)
+     - 49,795 (44,989)
+     - 49,795, none added (45,151 at synthesis of ``rtl/``)
+     - 48,310 (43,239 at synthesis), 2,609 hold cells
+     - sign-off
+   * - Power on the sustained workload
+     - 70.9 mW
+     - 53.7 mW
+     - 52.5 mW
+     - 52.6 mW
+     - 56.6 mW
+     - sign-off (estimates)
+   * - SLVT share of cells
+     - 0.89%
+     - 0.66%
+     - 1.05%
+     - 1.05%
+     - 20.76%
+     - ``make measure``
+   * - Static IR drop per rail, SRAMs at 2.0 mW
+     - 1.32%
+     - 0.86%
+     - 0.88%
+     - 0.88%
+     - 0.90%
+     - sign-off
+   * - Outline 5:1, die at most 36,810 um2; pins and pin order
+     - core 422.55 x 84.51 um, die 36,810 um2
+     - core 422.55 x 84.51 um, die 36,810 um2
+     - the same
+     - the same
+     - the same, pins and pin order held to the 1.3 block by sign-off
+     - sign-off
+   * - Signal routing on M1 to M7, M8 and M9 power only
+     - M2 to M7, 0 DRC markers
+     - M2 to M7, 0 DRC markers
+     - M2 to M7, 0 DRC markers
+     - M2 to M7, 0 DRC markers
+     - M2 to M7, 0 DRC markers
+     - sign-off
+   * - Slice registers within 2 um of their slots
+     - 0.000 um, all 4,480 fixed
+     - 0.000 um, all 4,480 fixed
+     - the same
+     - the same
+     - the same
+     - ``make measure``
+   * - Spare cells (from 1.2)
+     - none
+     - none
+     - 529, farthest site 23.3 um
+     - 114 used, 415 left, 38.0 um from a free spare flip-flop
+     - 529 free, 23.3 um
+     - ``make measure``
+   * - Metal-only change on the base at its clock
+     - none
+     - none
+     - trial: setup +71.9 ps, hold +12.1 ps
+     - STATUS[4] from 114 spares, SIGNOFF PASS frozen against 1.2
+     - two trials: +551.9 and +109.5 ps setup, hold at FF +17.4 and +13.9 ps through new cells
+     - ``make eco-trials``
+   * - Clock insertion and spread at SS (own figures)
+     - 362 ps, 40.0 ps
+     - 350 ps, 26.2 ps
+     - 323 ps, 33.4 ps
+     - 323 ps, 33.7 ps
+     - 328 ps (305 to 342), 36.7 ps; port registers within 22.6 ps
+     - ``make measure``
+   * - Scan flush, four-state, drain SRAM access, capture timing (own checks)
+     - pass, capture not timed
+     - pass
+     - pass
+     - pass, 19 runs
+     - pass, 9 chains, 19 runs at 833.3 ps, ``scan_en`` hold +60.1 ps at SS
+     - own checks
+   * - Coverage, mutants
+     - 100% lines, 99.75% branches; 30 of 30, 17 of 20 control
+     - 100% lines, 99.75% branches; 30 of 30, 17 of 20 control
+     - the same
+     - 100%, 99.76%; the same
+     - 100%, 99.76%; 100%, 85% control
+     - sign-off
