@@ -146,7 +146,8 @@ by its count. Input that breaks the framing is handled as follows.
    * - Input
      - Outcome
    * - A word with ``pix_tuser`` = 0 while the engine waits for the first word of a stripe
-     - The word is accepted and dropped. STATUS.PIX_ORDER is set.
+     - The word is accepted and dropped. STATUS.PIX_ORDER is set. A dropped
+       word is not checked for framing.
    * - A word with ``pix_tuser`` = 1 in the middle of a stripe
      - The load starts again, and this word is word 0 of the stripe. The
        working configuration is loaded again. STATUS.PIX_ORDER is set.
@@ -231,16 +232,19 @@ one in an N-word buffer, so the source may run up to two tiles ahead. To lose no
 cycle, every weight word of tile ``t`` of a pass that starts reading in cycle
 ``T0`` must be accepted by cycle ``T0 + 14 t - 4``. At N = 4 a source that sends
 each tile's words together can pause for up to 24 cycles between two tiles. A
-longer pause, even with the average rate met, costs the cycles beyond it. The
-W positional words of a pass come on top of the 96 N weight words. At N = 4 a
-pass needs 391 words in 1,344 cycles.
+longer pause, even with the average rate met, costs at most the cycles beyond
+it. The W positional words of a pass come on top of the 96 N weight words. At
+N = 4 a pass needs 391 words in 1,344 cycles.
 
 A positional or norm word is written to the drain SRAMs in a cycle in which
 neither a drain window nor the normalization pass uses them. While such a word
-waits, ``prm_tready`` is low and the words behind it wait too. The order of
-the pass sequence makes this wait short: the positional words of pass ``p + 1``
-follow the last weight word of pass ``p`` and reach the engine while pass ``p``
-is still running, long after pass ``p - 1`` has drained.
+waits, the engine takes at most one more word, which waits behind it, and
+``prm_tready`` is then low until the waiting word has been written. A weight
+word taken so counts as accepted, for the bound above, in the first cycle in
+which ``prm_tready`` is high again. The order of the pass sequence makes this
+wait short: the positional words of pass ``p + 1`` follow the last weight word
+of pass ``p`` and reach the engine while pass ``p`` is still running, long after
+pass ``p - 1`` has drained.
 
 Token stream
 ------------
@@ -248,9 +252,9 @@ Token stream
 After the last pass of a patch row, the engine emits the row's 14 tokens in
 order. A token is 192 INT8 channels in 24 words. Byte ``i`` of word ``w``
 (``tok_tdata[8i+7:8i]``) is channel ``8 w + i``. ``tok_tlast`` is 1 on word 23
-of each token. At N = 4 the engine offers one word every two cycles while
-``tok_tready`` is high. A sink that holds ``tok_tready`` low stalls the
-normalization pass, and the engine does not start pass 1 of the next row until
+of each token. The engine offers one word every two cycles at N = 4 (three
+at N = 6, six at N = 3 and 5) while ``tok_tready`` is high. A sink that holds
+``tok_tready`` low stalls the normalization pass, and the engine does not start pass 1 of the next row until
 that pass has read all its results from the drain SRAMs. At most four token
 words of the row are then still to be sent.
 
@@ -297,7 +301,8 @@ phase falls in the first ``pclk`` cycle after the reset gets one wait state. Bit
      - RO
      - 
      - [0] CFG_BUSY, a written value has not reached the core yet.
-       [1] CORE_RESET, the core domain is in reset.
+       [1] CORE_RESET, ``rst_n`` seen through a two-flop ``pclk``
+       synchronizer (from the third rising ``pclk`` edge after it changes).
    * - 0x024
      - STATUS
      - RO, core
@@ -313,9 +318,13 @@ phase falls in the first ``pclk`` cycle after the reset gets one wait state. Bit
 Unused bits read 0. A read of an unmapped offset returns 0 with ``apb_pslverr``
 set. A write to a read-only or unmapped offset changes nothing and sets
 ``apb_pslverr``. STATUS and ROWS come from the core domain. While the core is
-in reset, and until their first transfer after it, a read of either returns 0
-with ``apb_pslverr`` set. Otherwise a read returns the core's value as it was at
-most 200 ns earlier.
+in reset, and until their first transfer after a reset of either domain, a
+read of either returns 0 with ``apb_pslverr`` set. Otherwise a read returns the
+core's value as it was at most 200 ns earlier. A parameter word's error is set
+in the core's STATUS when the engine takes the word on from its input
+registers, which can be long after its transfer, since up to two tiles and two
+more words wait there. The other bits are set within two ``clk`` cycles of
+their cause.
 
 The APB side learns of a core reset through a synchronizer, so the first reads
 after ``rst_n`` falls may still be answered from before it. A STATUS or ROWS
@@ -340,9 +349,11 @@ Configuration crossing
 SHIFT and EPS live in the APB domain. A write sets CFG_BUSY, and the
 configuration (both values together) is sent to the core by a request and
 acknowledge handshake. The core holds it as its pending copy. CFG_BUSY clears
-when the acknowledge returns and no newer write is waiting. A reset of either
-domain also sets CFG_BUSY, because the configuration is then sent again. A second write
-while a transfer is in flight is sent in a following transfer.
+when the acknowledge returns and no newer write is waiting. In functional mode
+CFG_BUSY clears within 10 ``pclk`` cycles of the last write or of the end of a
+reset. A reset of either domain also sets CFG_BUSY, because the configuration
+is then sent again. A second write while a transfer is in flight is sent in a
+following transfer.
 
 The core copies the pending values into its working copy when it accepts the
 first word of a stripe, so a row never sees a change in flight. The drain takes
@@ -384,21 +395,21 @@ reset is active.
        stay low through the reset. A word transferred before that edge belongs
        to the traffic that the reset discards.
        The parameter sequences start again at positional word 0 of pass 0 and
-       at norm word 0. The SRAM contents stay, so norm words loaded before the
-       reset stay valid. The APB registers keep their values, CFG_STATUS.CORE_RESET reads
-       1, and STATUS and ROWS answer with ``apb_pslverr``. After the reset, the
+       at norm word 0. The SRAM contents stay, so norm words written before the
+       reset stay valid. A norm word that still waits for the drain SRAMs (see
+       "Supply rate") is lost with the other traffic. The APB registers keep
+       their values, CFG_STATUS.CORE_RESET reads 1, and STATUS and ROWS answer with ``apb_pslverr``. After the reset, the
        configuration is sent again, and ``pix_tready`` rises once it has arrived.
    * - ``presetn`` alone
      - The APB registers return to their reset values, and ``apb_pready`` is 0.
        The core keeps running the rows in flight with their own copies, but its
-       configuration becomes invalid and ``pix_tready`` stays low until the
-       reset values have been sent to it after ``presetn`` rises.
+       configuration becomes invalid, ``pix_tready`` falls at most four ``clk``
+       cycles after ``presetn`` falls and stays low until the reset values have
+       been sent to it after ``presetn`` rises.
    * - Both
-     - Both effects. The engine then waits for a stripe, the parameter stream
-       and the norm words.
-
-An access in the first ``pclk`` cycle after ``presetn`` rises is answered
-with at most one wait state.
+     - Both effects. The engine then waits for a stripe and the parameter
+       stream. Norm words stay valid as after ``rst_n`` alone, and after
+       power-up they must be sent.
 
 With ``scan_mode`` = 1 each synchronized reset follows its pin, so the two
 synchronizer edges drop out of every reset latency. ``pix_tready``,
@@ -431,7 +442,7 @@ A testbench assertion checks this for each drain SRAM in the RTL runs of
        and ends before the first drain of the next row.
    * - Positional and norm writes (parameter stream)
      - In any other cycle. A word that would meet a drain window or the
-       normalization pass waits, with ``prm_tready`` low.
+       normalization pass waits (see "Supply rate").
 
 An APB write during a row, two writes in one transfer window, a stream that
 stops, and a reset of one domain are covered in the sections above.

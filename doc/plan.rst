@@ -54,11 +54,11 @@ Drain and normalization
 
 The line banks are free from the cycle after the last read of a row's last
 pass, so the next stripe load overlaps the last drain and the normalization
-pass. A row then takes 1,344 + 48 x 1,344 = 65,856 cycles plus a few cycles of
-hand-over between the load and the first tile, against the specification's
-66,000. That leaves about 140 cycles per row, so a tile change and a pass change
-must cost no cycle (a lost cycle per tile costs 4,608 per row). The array does
-16 N = 64 products per cycle.
+pass. A row then takes (P + 1) x 1,344 cycles plus one cycle of hand-over
+between the load and the first tile, 65,857 cycles at N = 4, against the
+specification's 66,000. That leaves about 140 cycles per row, so a tile change
+and a pass change must cost no cycle (a lost cycle per tile costs 4,608 per
+row). The array does 16 N = 64 products per cycle.
 
 Where N does not divide 192 (N = 5), the last pass has ``192 - N (P - 1)`` live
 columns. The other columns get zero weights, and their results are written as
@@ -131,7 +131,8 @@ and so do passes. A shadow-full flag is set when the column's word moves from
 the parameter buffer into its shadow register, and cleared by the column's swap
 strobe. A word can move into a free shadow register in the cycle after it
 enters the buffer, so the latency from an accepted last word to the tile's first
-read is at most 4 cycles (:doc:`interface`, "Supply rate").
+read is at most 4 cycles (:doc:`interface`, "Supply rate", which also says when
+a word taken behind a waiting positional or norm word counts as accepted).
 
 Accumulator ring
 ~~~~~~~~~~~~~~~~
@@ -160,8 +161,9 @@ only reach the shadow registers after it. The buffer lets the stream deliver
 those words early, so the source can run two tiles ahead.
 
 Positional and norm words go to the drain. The parameter input parses the
-stream as :doc:`interface` describes, and holds ``prm_tready`` low while a
-positional or norm word waits for the drain SRAMs.
+stream as :doc:`interface` describes. While a positional or norm word waits
+for the drain SRAMs, it takes at most one more word, into its skid register,
+and then holds ``prm_tready`` low until the waiting word has been written.
 
 Memories
 --------
@@ -622,8 +624,10 @@ output of the core's reset synchronizers ORed with the synchronized APB reset,
 so the new enable is an ordinary ``clk`` path of a few gates. With
 ``scan_mode`` = 1 the synchronizers are bypassed, and the test rule that
 ``rst_n`` changes with the clocks stopped covers it. The parameter input's
-six-bit pass count stays as it is: only its bit 0 is read, but at an odd pass
-count (39 passes at N = 5) that bit is not a toggle.
+six-bit pass count stays as it is: only its bit 0 is read, to select the SRAM
+of the positional words (SRAM ``1 - p mod 2``, with ``p`` the pass in the row,
+section "Drain SRAMs"), but at an odd pass count (39 passes at N = 5) that bit
+is not a toggle.
 
 Release 1.5 makes the fix in metal and vias alone on each part's tape-out
 database, since a part in production takes such a change without new base
